@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had taken no
+part in it and read only the requirements and the plan. Each finding below
+came with a failing case, and the plan was changed for each. A second
+reading of the plan against the requirements added findings 11 to 13. The
+last column names the testbench run (``+test=NAME`` of the top-level bench)
+or the flow run that shows the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A reset of one side flips a toggle handshake, so a ``trst_n`` pulse
+       after a finished BIST starts it again, and after ``presetn`` or
+       ``rst_n`` alone the core's configuration depends on how many writes
+       came before.
+     - high
+     - Level handshakes only. BIST starts on the synchronized rising edge
+       of a run bit, and the edge detector is loaded from the synchronized
+       level during ``rst_n``. The configuration is sent continuously by a
+       four-phase handshake.
+     - ``reset_core``, ``reset_apb``, ``reset_tap``, ``reset_all``
+   * - 2
+     - BIST requested after beat 2 of a snapshot leaves rows 0 to 2 in a
+       slot that never becomes readable, or lets March C- zero the slot so
+       that the rest of the snapshot lands with the wrong tag.
+     - high
+     - The stream stops only at a snapshot boundary, and BIST takes the
+       macros only when the whole core is idle. The open band's sums stay.
+     - ``bist`` (a start in each of the six beats)
+   * - 3
+     - ``rst_n`` falls just after an edge with TVALID and TREADY high, and
+       the synchronously reset TREADY flip-flop lets the source retire a
+       beat that the cleared skid buffer drops. ``m_axis_tvalid`` and
+       ``apb_pready`` behave alike.
+     - high
+     - The three handshake outputs are gated by their domain's
+       synchronized reset, which asserts at once.
+     - ``reset_core``, ``reset_apb``; port budgets in ``func``
+   * - 4
+     - With one lane, any stall at the end-of-band hand-over makes a
+       snapshot take more than 10 cycles.
+     - medium
+     - A band's first snapshot loads the sums, and the finished sums pass
+       to a hand-over register, so the lanes never wait in normal traffic.
+     - ``short_bands``
+   * - 5
+     - Averages of raw sums in 25 fixed-point bits drop 16 bits, so with
+       w = 5 a beam stored at 40 whose new sums are 70 never moves while a
+       weaker one catches up, and top-k ranks them wrongly.
+     - medium
+     - Averages are 25-bit floating-point numbers that compare as
+       integers, updated in a 51-bit fixed-point word with rounding.
+     - ``averaging``; the reference model's self-check
+   * - 6
+     - At full input rate the lanes idle one cycle in six, so a workload
+       that only streams checks the IR drop at too low a power.
+     - medium
+     - The power window is a phase in which a backlog in the store keeps
+       the lanes busy every cycle, marked by FIGURE lines.
+     - ``workload`` (lane duty over the window)
+   * - 7
+     - ``trst_n`` released through a synchronizer leaves this TAP two
+       states behind the others on the chip's chain.
+     - medium
+     - The TAP's flip-flops are reset directly by ``trst_n``.
+     - ``reset_tap``
+   * - 8
+     - The fakeram Liberty's clock-pin energy and leakage are counted by
+       the power analysis, so adding the full macro estimates on top
+       doubles the macro power.
+     - medium
+     - ``power.macro_mw`` is the estimate less Liberty's share at the
+       workload, and the macro clocks are gated by their access enables.
+     - first sign-off power run
+   * - 9
+     - With VDD and VSS bumps alternating at 50 um, each bump serves
+       5,000 um2; fed at one point the drop is about 4.9% against 2.4%.
+     - medium
+     - Each bump feeds its M9 straps over its footprint, and the straps are
+       sized for about 2.0%.
+     - sign-off ``ir`` on the first routed layout
+   * - 10
+     - Only M6 runs horizontally over the left macro column, and the macro
+       clock advance is smaller at the fast corner where hold binds.
+     - low
+     - The write bus crosses on M6 or between the macros; the advance is
+       set and reported at the fast corner.
+     - placement and global-route congestion; fast-corner hold
+   * - 11
+     - With the host holding TREADY low, or while a backlog drains at five
+       cycles a snapshot, a band's end-of-band snapshot reaches the
+       accumulators while the previous band still sits in the hand-over
+       register, and its sums overwrite that band.
+     - high
+     - An end-of-band snapshot waits in the snapshot read register until
+       the hand-over register is free and reserves it as it starts.
+     - ``backpressure``, ``workload``
+   * - 12
+     - BIST requested as a snapshot's last beat is accepted sees an empty
+       store while the rows are still in the column module, takes the
+       macros, and loses the rows; an end-of-band snapshot already in the
+       lanes reaches the averager, which then reads test patterns.
+     - high
+     - BIST waits until every unit is idle: ingest, column pipeline,
+       store, lanes, accumulator pipeline, hand-over register, averager,
+       top-k selector and report stream.
+     - ``bist``
+   * - 13
+     - After ``rst_n`` alone the first band starts before the configuration
+       has crossed from APB, so it runs the core's reset values while APB
+       reads back others.
+     - medium
+     - TREADY stays low after ``rst_n``, and while ``presetn`` is asserted,
+       until a configuration has crossed.
+     - ``reset_core``, ``reset_apb``

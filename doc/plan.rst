@@ -1,0 +1,473 @@
+Sounding beam selector: design specification
+=============================================
+
+The beam selector takes the sounding reference signal of a 6 x 10 antenna
+array one subcarrier at a time, forms 60 fixed beams with a two-dimensional
+DFT, and reports for each UE the strongest beams of a running power average.
+It is one flat block, ``beam_selector``, in ASAP7 at 1.125 GHz (888.9 ps),
+with nine SRAM macros. What is seen at the ports and registers is given in
+the interface specification; this document says how the block produces it,
+down to the bit, so that the RTL, the reference model and the testbench agree
+exactly.
+
+Data flow
+---------
+
+A snapshot is one subcarrier across the array. It arrives as six beats of the
+sample stream, one antenna row per beat, and a band is a run of snapshots of
+one UE closed by a snapshot with end of band set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work
+   * - ingest
+     - ``sample_ingest``
+     - pin registers and skid buffer with a registered TREADY, framing check,
+       band configuration, Good-Thomas input map (wiring only)
+   * - column module
+     - ``column_dft10``
+     - one row per cycle: 10-point DFT from radix-2 and Winograd radix-5
+       modules, rounded to 12-bit I/Q
+   * - snapshot store
+     - ``snapshot_store``, six ``row_sram``
+     - writes one row per cycle with a deferred write, reads a whole
+       snapshot; 64 slots
+   * - crossbar
+     - ``snapshot_crossbar``
+     - from the snapshot read registers to the lane inputs in one cycle,
+       LANES column bins a cycle
+   * - row lanes
+     - ``row_dft6``, LANES copies
+     - 6-point DFT from radix-2 and Winograd radix-3 modules, six beams a
+       cycle in beam order
+   * - beam power
+     - ``beam_power``, LANES copies
+     - squared magnitude of six beams
+   * - accumulators
+     - ``beam_accumulator``
+     - 60 band sums and the hand-over register
+   * - averager
+     - ``power_average``, three ``average_sram``
+     - running average per UE and beam in floating point
+   * - top-k
+     - ``topk_select``
+     - the eight strongest of 60 beams
+   * - report
+     - ``report_stream``
+     - report beats on the 64-bit master stream
+   * - registers
+     - ``apb_regs``
+     - APB completer on ``pclk``
+   * - crossings
+     - ``cdc_handshake``
+     - four-phase handshake with held data between two clocks
+   * - test access
+     - ``tap_controller``
+     - IEEE 1149.1 TAP on ``tck``
+   * - memory BIST
+     - ``mbist_controller``
+     - March C- on all nine macros at the core clock
+   * - wrappers
+     - ``clock_gate``, ``sync_bit``, ``reset_sync``, ``row_sram``,
+       ``average_sram``
+     - the only modules that name kit cells or macros
+
+``LANES`` is the top's sizing parameter (1 or 2). With two lanes a snapshot
+takes five lane cycles and the six input beats set the rate, one snapshot
+every 6 cycles. A 273-PRB symbol of 3,276 snapshots then takes 19,656 cycles
+of input plus the pipeline latency, within the 20,000 that the requirements
+allow. With one lane a snapshot takes 10 cycles and the input is throttled to
+that rate.
+
+Arithmetic
+----------
+
+All arithmetic is exact two's-complement integer arithmetic with the
+rounding points named here and nowhere else. Rounding is always half up:
+``round(v / 2^s) = (v + 2^(s-1)) >> s`` with an arithmetic shift.
+
+Samples
+~~~~~~~
+
+Beat ``r`` of a snapshot carries antenna row ``r`` (0 to 5). Column ``c``
+(0 to 9) is I in TDATA bits ``24c+11:24c`` and Q in bits ``24c+23:24c+12``,
+each a signed 12-bit number. Bits 255:240 are not read.
+
+Column module
+~~~~~~~~~~~~~
+
+The column module computes, for each row, ``X[k] = sum x[n] W10^(nk)`` with
+``W10 = exp(-j 2 pi / 10)``, as a prime-factor DFT with ``N1 = 2`` and
+``N2 = 5``. The input map ``n = (5 n1 + 2 n2) mod 10`` is wiring in the
+ingest, so that position ``5 n1 + n2`` of the row handed to the column module
+holds column ``n``:
+
+=========== = = = = = = = = = =
+position    0 1 2 3 4 5 6 7 8 9
+column n    0 2 4 6 8 5 7 9 1 3
+=========== = = = = = = = = = =
+
+The radix-2 stage gives ``z[k1][n2] = y[0][n2] + (-1)^k1 y[1][n2]`` exactly
+(13 bits). Each of the two radix-5 modules then computes the Winograd
+5-point DFT below, with the constants scaled by 2^14, and bin
+``k = (5 k1 + 6 k2) mod 10`` is read from output ``k2`` of module ``k1``:
+
+=========== = = = = = = = = = =
+k1, k2      0,0 0,1 0,2 0,3 0,4 1,0 1,1 1,2 1,3 1,4
+bin k       0 6 2 8 4 5 1 7 3 9
+=========== = = = = = = = = = =
+
+Winograd 5-point module on ``z0 .. z4`` (complex). ``-j C t`` means real
+part ``C * Im(t)`` and imaginary part ``-C * Re(t)``::
+
+    t1 = z1 + z4        t2 = z2 + z3
+    t3 = z1 - z4        t4 = z3 - z2
+    t5 = t1 + t2
+    m0 = (z0 + t5) * 2^14
+    m1 = -20480 * t5              (-1.25 * 2^14, exact)
+    m2 =   9159 * (t1 - t2)       (0.5590170 * 2^14)
+    m3 = -j 15582 * (t3 + t4)     (sin 72 degrees * 2^14)
+    m4 = -j 25212 * t4            ((sin 72 + sin 144) * 2^14)
+    m5 =  j  5952 * t3            ((sin 72 - sin 144) * 2^14)
+    s1 = m0 + m1        s2 = s1 + m2        s4 = s1 - m2
+    s3 = m3 - m4        s5 = m3 + m5
+    Z0 = m0   Z1 = s2 + s3   Z2 = s4 + s5   Z3 = s4 - s5   Z4 = s2 - s3
+
+Each output is rounded once, ``Y = round(Z / 2^18)``, that is the DFT scaled
+by 1/16. No saturation is needed: each component of ``X`` is at most
+``10 * 2048 * sqrt(2) = 28,963`` in magnitude, and 28,963 / 16 = 1,810 lies
+inside the 12-bit range with room for the constants' rounding. The products
+are exact, so the RTL may order its additions freely as long as it forms
+these sums; the widths that the exact sums need are 15 bits for ``t5`` and
+``t1 - t2`` and about 32 bits for the outputs before rounding.
+
+Row SRAM word
+~~~~~~~~~~~~~
+
+Word bits ``24k+11:24k`` hold I and ``24k+23:24k+12`` Q of bin ``k`` of the
+column output (natural bin order). Row 0's word also holds the snapshot's
+tag in bits 253:240, and the other rows hold zero there:
+
+=========== ====================================================
+bits        field
+=========== ====================================================
+245:240     UE index
+246         end of band
+250:247     averaging weight ``w`` of the snapshot's band
+253:251     report depth minus one of the snapshot's band
+255:254     zero
+=========== ====================================================
+
+The tag is the 14-bit value ``{depth_m1, weight, eob, ue}`` wherever it
+travels with a row or snapshot.
+
+Row module
+~~~~~~~~~~
+
+Each lane computes, for one column bin ``kc``, ``B[kr] = sum v[r] W6^(r kr)``
+over the six antenna rows, as a prime-factor DFT with ``N1 = 2`` and
+``N2 = 3``. The crossbar delivers the rows in the input order
+``r = (3 n1 + 2 n2) mod 6``, position ``3 n1 + n2``:
+
+=========== = = = = = =
+position    0 1 2 3 4 5
+row r       0 2 4 3 5 1
+=========== = = = = = =
+
+After the radix-2 stage, the Winograd 3-point module with constants scaled
+by 2^14 is::
+
+    t1 = z1 + z2
+    m0 = (z0 + t1) * 2^14
+    m1 = -24576 * t1              (-1.5 * 2^14, exact)
+    m2 = -j 14189 * (z1 - z2)     (sin 60 degrees * 2^14)
+    s1 = m0 + m1
+    Z0 = m0   Z1 = s1 + m2   Z2 = s1 - m2
+
+and ``kr = (3 k1 + 4 k2) mod 6``:
+
+=========== === === === === === ===
+k1, k2      0,0 0,1 0,2 1,0 1,1 1,2
+beam row kr 0   4   2   3   1   5
+=========== === === === === === ===
+
+Each output is rounded to an integer, ``B = round(Z / 2^14)``, a signed
+16-bit number with no saturation (at most ``6 * 2048 * sqrt(2) = 17,378``).
+The lane emits its six outputs in ``kr`` order.
+
+Beam index and power
+~~~~~~~~~~~~~~~~~~~~
+
+Beam ``b = 10 kr + kc`` (0 to 59). Its power for one snapshot is
+``P = I^2 + Q^2`` of the row output, exact, at most 604,000,000, so 30 bits
+unsigned.
+
+Band sums
+~~~~~~~~~
+
+A band sum is the exact sum of ``P`` over the band's snapshots. A band holds
+at most 3,276 snapshots (a whole 273-PRB symbol), so a sum is below
+``3,276 * 604,000,000 = 1.98e12 < 2^41``, and the sums are 41-bit unsigned
+registers that can never overflow.
+
+Averages
+~~~~~~~~
+
+An average is a 25-bit unsigned floating-point number with a 5-bit exponent
+``e`` (bits 24:20) and a 20-bit mantissa ``m`` (bits 19:0), in units of
+2^-10 of a band sum::
+
+    e = 0:      value = m * 2^-10
+    e > 0:      value = (2^20 + m) * 2^(e - 11)
+
+The encoding is monotonic, so two averages compare as unsigned integers.
+The averager works in a 51-bit fixed-point word ``a`` with 10 fraction bits
+(``a = m`` for ``e = 0``, else ``(2^20 + m) << (e - 1)``). For a band with sum
+``S``, weight ``w`` (0 to 15) and stored average ``A``::
+
+    s = S << 10
+    first band of the UE (valid bit clear):   r = s
+    otherwise:   d = s - a                     (signed, 52 bits)
+                 r = a + ((d + h) >>> w)       (h = 2^(w-1), or 0 for w = 0)
+
+``r`` lies between ``a`` and ``s``, so it never overflows. It is encoded back
+with one rounding: below 2^20, ``e = 0`` and ``m = r``. Otherwise, with ``n``
+the position of the leading one (20 to 50), ``q = round(r / 2^(n-20))``; if
+``q`` reaches 2^21 it is halved and ``n`` incremented. Then ``e = n - 19`` and
+``m = q - 2^20``. Because ``S < 2^41``, ``e`` never exceeds 31.
+
+With ``w = 5``, a beam stored at 40 whose new sums are 70 moves by 30/32 of a
+unit each band, and one whose new sums are 41 still moves by 1/32, so weak
+beams are ranked as they converge.
+
+Average SRAM word
+~~~~~~~~~~~~~~~~~
+
+Average SRAM ``s`` (0 to 2) holds beams ``20s`` to ``20s + 19`` of every UE.
+UE ``u`` occupies words ``4u`` to ``4u + 3``; word ``4u + w`` holds beams
+``20s + 5w + p`` at bits ``25p+24:25p`` for ``p`` = 0 to 4, and zero in bits
+127:125.
+
+Top-k
+~~~~~
+
+Each beam gets the 31-bit key ``{average, 63 - b}``. Keys are distinct, and
+the report lists the beams of the eight largest keys in descending order, so
+ties in the average go to the lower beam index. The report carries the first
+``k`` of them.
+
+Units and their interfaces
+--------------------------
+
+Every unit in the ``clk`` domain takes ``rst_n``, the core reset from its
+``reset_sync``, which asserts at once and releases on a clock edge. Control
+flip-flops take it synchronously; datapath registers have no reset. Each
+pipelined unit has a fixed latency, named in the unit as a ``localparam`` and
+passes a sideband (valid, framing marks and tag) along with its data. Units
+with wide enabled registers use ``clock_gate`` with ``test_enable`` tied to
+``scan_en``. Every unit that can hold work exports ``idle``, high when it
+holds no snapshot, row, sum or report.
+
+Ingest to column module
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingest forwards one row a cycle while rows are available and the store
+has a slot. Its sideband is 20 bits, ``{snapshot_start, commit, abort,
+index[2:0], tag[13:0]}``:
+
+- ``index`` is the row (beat) number 0 to 5.
+- ``snapshot_start`` marks row 0 and reserves a store slot at once (it is
+  also sent straight to the store, ahead of the column pipeline).
+- ``commit`` marks row 5 of a good snapshot; the slot then becomes readable.
+- ``abort`` marks the last forwarded row of a bad snapshot; the reservation is
+  returned and the slot is reused by the next snapshot.
+
+A snapshot is the beats up to and including TLAST. It is good if it has
+exactly six beats and TUSER is the same on all six. At a sixth beat without
+TLAST the snapshot is aborted there, and the beats after it are dropped up to
+and including the next TLAST. Each bad snapshot counts one framing error.
+
+The ingest keeps the band's configuration. At the first beat of a snapshot
+that begins a band (the first after reset, or after a good snapshot with end
+of band), it takes the configuration that has crossed from APB, and every
+snapshot of the band carries it in its tag.
+
+``column_dft10`` has ``in_valid``, ``in_data[239:0]`` in the input-map order
+above, ``in_side[SIDE-1:0]``, and returns ``out_valid``, ``out_data[239:0]``
+in natural bin order and ``out_side`` a fixed number of cycles later. It
+never stalls.
+
+Snapshot store and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store writes each row into its ``row_sram`` at the slot of the current
+write pointer. A row SRAM is single-port, and at full rate a write meets each
+snapshot read, so each ``row_sram`` registers its row when it passes on the
+write bus and performs the write in the next cycle in which its macro is not
+read. The write pointer advances on ``commit``. A slot is readable once its
+sixth row is in the macro. ``store_full`` is high while all 64 slots are
+reserved, and the ingest then starts no snapshot.
+
+A request at a wrapper's inputs in cycle ``t`` is registered at the end of
+cycle ``t``, performed by the macro at the end of cycle ``t+1``, and its read
+data is in the wrapper's read register from cycle ``t+3`` until the next read.
+The six read registers together are the snapshot read register (1,440 bits
+and the tag).
+
+The crossbar steps through ``S = 10 / LANES`` cycles per snapshot. At step
+``t``, lane ``l`` takes column bin ``kc = l + LANES t`` of all six rows, in
+the 6-point input order, into its input register, straight from the read
+registers. The next snapshot is read so that its first step follows the last
+step of the one before, so the lanes run without a bubble while the store
+holds complete snapshots. The lane sideband is 20 bits, ``{first, last,
+step[3:0], tag[13:0]}``.
+
+A snapshot with end of band waits in the read register, before its first
+step, until the accumulator's hand-over register is free, and reserves it as
+it starts (``handover_free``, ``handover_reserve``). Its tag is known only
+after the read, so this is the one place where the lanes wait.
+
+Lanes and power
+~~~~~~~~~~~~~~~
+
+``row_dft6`` has ``in_valid``, ``in_data[143:0]`` (position ``j`` at bits
+``24j+23:24j``, I low), ``in_side``, and returns ``out_data[191:0]`` with beam
+row ``kr`` at bits ``32kr+31:32kr`` (16-bit I low, Q high). ``beam_power``
+takes that and returns ``out_power[179:0]``, beam row ``kr`` at bits
+``30kr+29:30kr``. Both never stall, and all lanes run in lockstep.
+
+Accumulators and hand-over
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator holds the open band's UE, its snapshot count and 60 sums.
+For each snapshot, on its tag:
+
+- with no band open, it loads the sums with the snapshot's powers and opens
+  a band;
+- with a band open for the same UE and fewer than 3,276 snapshots, it adds;
+- otherwise (another UE, or a 3,277th snapshot) it discards the open band,
+  counts one framing error, and loads the snapshot as a new band.
+
+If the snapshot has end of band, the finished sums go into the hand-over
+register with the UE and the band's configuration, and the band closes. The
+next snapshot loads rather than adds, so the hand-over never stalls the
+lanes. The hand-over register is ``free``, ``reserved`` by the crossbar, or
+``full`` until the averager releases it. Hand-over sum of beam ``b`` is at
+bits ``41b+40:41b``.
+
+Averager and top-k
+~~~~~~~~~~~~~~~~~~
+
+The averager takes a full hand-over register when the top-k selector is
+ready, reads the UE's twelve words (SRAM 0 words 0 to 3, then SRAM 1, then
+SRAM 2), updates five averages a cycle, writes them back, and passes each
+word's five new averages to the top-k selector with their beam indices. It
+releases the hand-over register when it has read the last sum, and finishes
+all twelve writes before it reads for the next band. A 64-bit valid mask,
+cleared by core reset and by BIST, marks the UEs with a stored average.
+
+The top-k selector keeps the eight largest keys of the band and hands the
+result (UE, depth and eight ranked beams with their averages) to the report
+stream, which sends the first ``k``. Averager and top-k together finish one
+band in at most 40 cycles, inside the 60 cycles that the shortest sustained
+band (12 snapshots, 5 lane cycles each while a backlog drains) leaves. A
+shorter band throttles the input and loses nothing, since each stage waits
+for the next.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 888.9 ps
+     - datapath, SRAMs, BIST
+   * - ``pclk``
+     - 10 ns
+     - APB registers
+   * - ``tck``
+     - 40 ns
+     - TAP
+
+The three clocks are asynchronous. ``rst_n`` and ``presetn`` pass through a
+``reset_sync`` in their own domain, which asserts at once and releases after
+two edges, and a third ``reset_sync`` brings ``presetn`` into ``clk`` so that
+the core sees an APB reset at once. The TAP's flip-flops are reset directly
+by ``trst_n``. In ``test_mode`` each ``reset_sync`` passes its reset pin
+straight through, so the tester controls the resets in capture.
+
+Crossings use ``cdc_handshake``, a four-phase handshake with held data whose
+sender starts a new transfer as soon as the last has finished, so the
+receiver always holds a recent copy and a reset of either side alone cannot
+make a spurious transfer. The configuration crosses from ``pclk`` to ``clk``
+(7 bits) and the status from ``clk`` to ``pclk`` (32 bits). A full round
+takes at most 6 ``pclk`` and 6 ``clk`` cycles.
+
+BIST start is the run bit of a TAP data register, synchronized into ``clk``
+with no reset and acted on at its rising edge. The edge detector is loaded
+from the synchronized level while ``rst_n`` is asserted, so a reset can only
+lower it. The BIST status stays held in ``clk`` from the end of a run until
+the next start; ``done`` is synchronized into ``tck`` and qualifies the
+capture of the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``scan_en``
+     - ``test_mode``
+     - timed
+   * - ``func``
+     - 888.9 ps
+     - 0
+     - 0
+     - mission paths
+   * - ``shift``
+     - 10 ns
+     - 1
+     - 1
+     - chains and lockup latches, hold at the macros
+   * - ``capture``
+     - 888.9 ps
+     - 0
+     - 1
+     - functional paths with test-mode reset and clock-gate control
+   * - ``bist``
+     - 888.9 ps
+     - 0
+     - 0
+     - BIST paths with the macro inputs selected to BIST, TAP running
+
+Memory BIST
+-----------
+
+On a rising edge of the run bit the controller clears its status, asks the
+ingest to stop at the next snapshot boundary, and waits until every unit is
+idle: the ingest between snapshots with no beat held, the column pipeline,
+store, lanes, accumulator pipeline, hand-over register, averager, top-k
+selector and report stream all empty. Only then does it select the macro
+inputs to BIST. It runs March C-, ``{up(w0); up(r0,w1); up(r1,w0);
+down(r0,w1); down(r1,w0); up(r0)}`` with solid data, one operation a cycle,
+on the six row SRAMs together and then the three average SRAMs together, and
+records each macro that reads a wrong bit. It then clears the valid mask,
+returns the macros and releases the input. The open band's sums stay in the
+accumulators.
+
+Macro ``i`` in the failing-macro mask is row SRAM ``i`` for ``i`` = 0 to 5
+and average SRAM ``i - 6`` for ``i`` = 6 to 8.
+
+Each wrapper takes the BIST bus ``bist_active``, ``bist_ce``, ``bist_we``,
+``bist_addr[7:0]`` (the row SRAMs use bits 5:0), ``bist_wdata`` (one bit,
+written to every bit of the word), ``bist_check`` and ``bist_expect``, all
+presented in the same cycle as the operation, and returns a one-cycle
+``bist_error`` five cycles after a checked read whose word has any bit other
+than ``bist_expect``. The controller drives a separate ``bist_ce`` for each
+group (``bist_ce_row``, ``bist_ce_avg``), so only one group runs at a time.
