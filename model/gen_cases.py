@@ -1,0 +1,337 @@
+#!/usr/bin/env python3
+# Writes the testbench vectors in tests/cases/ from the reference model
+import math
+import pathlib
+import sys
+import time
+
+import numpy as np
+
+import beam_model as model
+
+CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+ROW_INDEX = np.arange(model.ROWS)[:, None]
+COLUMN_INDEX = np.arange(model.COLUMNS)[None, :]
+
+
+class Path:
+    """Plane wave at fractional beam coordinates, with a delay in turns per subcarrier."""
+
+    def __init__(self, amplitude, kr, kc, delay=0.0):
+        self.amplitude = amplitude
+        self.kr = kr
+        self.kc = kc
+        self.delay = delay
+
+    def field(self):
+        return np.exp(1j * 2 * np.pi * (self.kr * ROW_INDEX / model.ROWS + self.kc * COLUMN_INDEX / model.COLUMNS))
+
+
+def snapshots(rng, count, paths, noise):
+    """Quantized snapshots, shape (count, 6, 10, 2), I then Q."""
+    carrier = np.arange(count)
+    field = np.zeros((count, model.ROWS, model.COLUMNS), dtype=complex)
+    for path in paths:
+        phase = rng.uniform(0, 2 * np.pi) + 2 * np.pi * path.delay * carrier
+        field += path.amplitude * path.field()[None] * np.exp(1j * phase)[:, None, None]
+    shape = field.shape
+    field += noise * (rng.standard_normal(shape) + 1j * rng.standard_normal(shape))
+    samples = np.stack([np.rint(field.real), np.rint(field.imag)], axis=-1)
+    return np.clip(samples, model.SAMPLE_MIN, model.SAMPLE_MAX).astype(np.int64)
+
+
+def beat_words(rows):
+    """TDATA of each row of an array (..., 10, 2)."""
+    pairs = (rows[..., 0] & 0xFFF) | ((rows[..., 1] & 0xFFF) << 12)
+    words = []
+    for row in pairs.reshape(-1, model.COLUMNS):
+        word = 0
+        for column, pair in enumerate(row.tolist()):
+            word |= pair << (24 * column)
+        words.append(word)
+    return words
+
+
+class Stream:
+    def __init__(self):
+        self.beats = []
+
+    def band(self, ue, samples, eob=True):
+        count = len(samples)
+        words = beat_words(samples)
+        for snapshot in range(count):
+            user = ue | (int(eob and snapshot == count - 1) << 6)
+            for row in range(model.ROWS):
+                self.beats.append((words[model.ROWS * snapshot + row], user, int(row == model.ROWS - 1)))
+
+    def group(self, rows, users, tlast_beat):
+        """Raw beats, TLAST on beat tlast_beat (1-based) only."""
+        for beat, (word, user) in enumerate(zip(beat_words(rows), users)):
+            self.beats.append((word, user, int(beat + 1 == tlast_beat)))
+
+
+def random_direction(rng, aligned):
+    beam = int(rng.integers(0, model.BEAMS))
+    kr, kc = beam // 10, beam % 10
+    if aligned:
+        return float(kr), float(kc)
+    return kr + float(rng.uniform(0.25, 0.5)), kc + float(rng.uniform(0.25, 0.5))
+
+
+def ue_paths(rng, strong, ratio, aligned):
+    kr, kc = random_direction(rng, aligned)
+    while True:
+        weak_kr, weak_kc = random_direction(rng, bool(rng.integers(0, 2)))
+        if abs(weak_kr - kr) >= 1.5 or abs(weak_kc - kc) >= 1.5:
+            break
+    return [Path(strong, kr, kc, float(rng.uniform(0, 0.03))),
+            Path(strong * ratio, weak_kr, weak_kc, float(rng.uniform(0, 0.03)))]
+
+
+# cases
+
+def case_workload():
+    rng = np.random.default_rng(101)
+    stream = Stream()
+    for ue in range(64):
+        count = 52 if ue < 12 else 51
+        paths = ue_paths(rng, float(rng.uniform(1150, 1350)), float(rng.uniform(0.25, 0.45)), ue % 2 == 0)
+        stream.band(ue, snapshots(rng, count, paths, 20.0))
+    return stream, 0x704, ()
+
+
+def case_backpressure():
+    rng = np.random.default_rng(102)
+    pool = [int(ue) for ue in rng.choice(16, size=8, replace=False)]
+    channels = {ue: ue_paths(rng, 900.0, 0.4, ue % 2 == 0) for ue in pool}
+    stream = Stream()
+    for _ in range(24):
+        ue = pool[int(rng.integers(0, len(pool)))]
+        stream.band(ue, snapshots(rng, 16, channels[ue], 16.0))
+    return stream, 0x704, ()
+
+
+def case_short_bands():
+    rng = np.random.default_rng(103)
+    channels = [ue_paths(rng, 1000.0, 0.4, ue % 2 == 0) for ue in range(8)]
+    stream = Stream()
+    for band in range(40):
+        stream.band(band % 8, snapshots(rng, 12, channels[band % 8], 16.0))
+    return stream, 0x303, ()
+
+
+def case_framing():
+    rng = np.random.default_rng(104)
+    stream = Stream()
+    errors = 0
+
+    def channel():
+        return ue_paths(rng, 1000.0, 0.4, bool(rng.integers(0, 2)))
+
+    def good_band(ue):
+        stream.band(ue, snapshots(rng, 12, channel(), 16.0))
+
+    def split_band(ue, rows, users, tlast_beat):
+        paths = channel()
+        stream.band(ue, snapshots(rng, 6, paths, 16.0), eob=False)
+        stream.group(rows, users, tlast_beat)
+        stream.band(ue, snapshots(rng, 6, paths, 16.0))
+
+    good_band(1)
+
+    # TLAST on beat 3
+    split_band(2, snapshots(rng, 1, channel(), 16.0)[0, :3], [2] * 3, 3)
+    errors += 1
+    good_band(3)
+
+    # eight beats, TLAST on the eighth
+    extra = snapshots(rng, 2, channel(), 16.0).reshape(-1, 10, 2)[:8]
+    split_band(4, extra, [4] * 8, 8)
+    errors += 1
+    good_band(5)
+
+    # UE bits of beat 2 only
+    split_band(6, snapshots(rng, 1, channel(), 16.0)[0], [6, 7, 6, 6, 6, 6], 6)
+    errors += 1
+    good_band(7)
+
+    # end of band from beat 2 on
+    split_band(8, snapshots(rng, 1, channel(), 16.0)[0], [8] + [8 | 0x40] * 5, 6)
+    errors += 1
+    good_band(9)
+
+    # UE change inside a band
+    stream.band(10, snapshots(rng, 6, channel(), 16.0), eob=False)
+    good_band(11)
+    errors += 1
+    good_band(12)
+
+    # A 3,277th snapshot without end of band restarts the band, so the next
+    # band of the same UE is reported with that snapshot included.
+    weak = [Path(40.0, 1.0, 6.0, 0.01), Path(16.0, 4.3, 2.4, 0.02)]
+    stream.band(13, snapshots(rng, model.MAX_BAND_SNAPSHOTS + 1, weak, 4.0), eob=False)
+    errors += 1
+    stream.band(13, snapshots(rng, 12, weak, 4.0))
+    good_band(14)
+    return stream, 0x704, (), errors
+
+
+def case_config():
+    rng = np.random.default_rng(105)
+    configs = [0x704, 0x000, 0x20F, 0x702, 0x105, 0x308]
+    stream = Stream()
+    for band in range(len(configs)):
+        paths = [Path(1200.0, 1.0, 2.0 + 0.5 * band, 0.01), Path(500.0, 4.0, 8.0, 0.02)]
+        stream.band(5, snapshots(rng, 80, paths, 20.0))
+    return stream, configs, ()
+
+
+AVERAGING_WEIGHTS = (1, 3, 5, 8)
+AVERAGING_BANDS = 16
+AVERAGING_BEAMS = (23, 47)
+AVERAGING_STRONG = 3.0
+AVERAGING_STEP_DB = 2.0
+
+# Relative power of each segment. The average moves only 1 - (1 - 2^-w)^16 of
+# the way in a segment (6 % at w = 8), so the level rises where the order
+# flips to let the slow weights cross over within the segment.
+AVERAGING_LEVELS = (1.0, 1.0, 2.5, 16.0)
+
+
+def averaging_segments():
+    for segment, (weight, level) in enumerate(zip(AVERAGING_WEIGHTS, AVERAGING_LEVELS)):
+        strong, weak = AVERAGING_BEAMS if segment % 2 == 0 else AVERAGING_BEAMS[::-1]
+        yield segment, weight, level, strong, weak
+
+
+def case_averaging():
+    rng = np.random.default_rng(106)
+    stream = Stream()
+    configs = []
+    for segment, weight, level, strong, weak in averaging_segments():
+        amplitude = AVERAGING_STRONG * math.sqrt(level)
+        paths = [Path(amplitude, strong // 10, strong % 10, 0.01),
+                 Path(amplitude * 10 ** (-AVERAGING_STEP_DB / 20), weak // 10, weak % 10, 0.02)]
+        for _ in range(AVERAGING_BANDS):
+            stream.band(9, snapshots(rng, 12, paths, 0.6))
+            configs.append(0x700 | weight)
+    return stream, configs, ()
+
+
+def check_averaging(block):
+    converged = True
+    for segment, weight, level, strong, weak in averaging_segments():
+        results = block.band_results[AVERAGING_BANDS * segment:AVERAGING_BANDS * (segment + 1)]
+        settled = None
+        for band, result in enumerate(results):
+            if result["beams"][:2] == [strong, weak]:
+                if settled is None:
+                    settled = band
+            else:
+                settled = None
+        last = results[-1]
+        averages = 10 * math.log10(model.float_to_fixed(last["averages"][0]) / model.float_to_fixed(last["averages"][1]))
+        sums = 10 * math.log10(last["sums"][strong] / last["sums"][weak])
+        order = " ".join(str(beam) for beam in last["beams"][:2])
+        if settled is None or settled > AVERAGING_BANDS - 4:
+            converged = False
+            state = "NOT CONVERGED"
+        else:
+            state = f"converged at band {settled}"
+        print(f"  averaging w = {weight}: true order {strong} {weak}, model order {order}, "
+              f"last band sums {sums:.2f} dB apart, averages {averages:.2f} dB, {state}")
+    return converged
+
+
+def case_reset():
+    rng = np.random.default_rng(107)
+    channels = [ue_paths(rng, 1100.0, 0.4, ue % 2 == 0) for ue in range(5)]
+    stream = Stream()
+    for band in range(10):
+        stream.band(band % 5, snapshots(rng, 20, channels[band % 5], 16.0))
+    return stream, 0x704, ()
+
+
+# Two UEs alternate, so each UE's second band after a BIST carries its average over
+BIST_BANDS = (1, 4, 7, 10, 13, 16)
+
+
+def case_bist():
+    rng = np.random.default_rng(108)
+    channels = [ue_paths(rng, 1000.0, 0.4, ue % 2 == 0) for ue in range(2)]
+    stream = Stream()
+    for band in range(18):
+        stream.band(band % 2, snapshots(rng, 20, channels[band % 2], 16.0))
+    return stream, 0x704, [20 * band + 10 for band in BIST_BANDS]
+
+
+CASES = {
+    "workload": case_workload,
+    "backpressure": case_backpressure,
+    "short_bands": case_short_bands,
+    "framing": case_framing,
+    "config": case_config,
+    "averaging": case_averaging,
+    "reset": case_reset,
+    "bist": case_bist,
+}
+
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+    return path.stat().st_size
+
+
+def generate(name):
+    start = time.time()
+    built = CASES[name]()
+    stream, configs, events = built[:3]
+    block = model.Block(configs=configs, bist_after=events).run(stream.beats)
+
+    ok = True
+    if name == "framing" and block.framing_errors != built[3]:
+        print(f"  framing: model counts {block.framing_errors} errors, stimulus holds {built[3]}")
+        ok = False
+    if name == "averaging":
+        ok = check_averaging(block)
+    if block.rows or block.dropping:
+        print(f"  {name}: stimulus ends inside a snapshot")
+        ok = False
+
+    folder = CASES_DIR / name
+    folder.mkdir(parents=True, exist_ok=True)
+    size = write_lines(folder / "stimulus.hex",
+                       [f"{(tlast << 263) | (tuser << 256) | tdata:066x}" for tdata, tuser, tlast in stream.beats])
+    size += write_lines(folder / "reports.hex", [f"{(tlast << 64) | word:017x}" for tlast, word in block.reports])
+    if isinstance(configs, int):
+        band_configs = [configs] * block.band_index
+    else:
+        band_configs = configs[:block.band_index]
+        if len(band_configs) != len(configs):
+            print(f"  {name}: {len(configs)} configurations for {block.band_index} bands")
+            ok = False
+    size += write_lines(folder / "config.hex", [f"{config:03x}" for config in band_configs])
+    if events:
+        size += write_lines(folder / "events.hex", [f"{event:04x}" for event in events])
+    counts = [len(stream.beats), len(block.reports), block.framing_errors, block.report_count,
+              block.band_index, block.good_snapshots, block.cycle_estimate(2), block.cycle_estimate(1)]
+    size += write_lines(folder / "counts.hex", [f"{count:08x}" for count in counts])
+
+    print(f"{name:13s} beats {counts[0]:6d}  report beats {counts[1]:4d}  framing {counts[2]}  "
+          f"reports {counts[3]:3d}  bands {counts[4]:3d}  snapshots {counts[5]:5d}  "
+          f"cycles {counts[6]} / {counts[7]} (LANES 2 / 1)  {size / 1e6:.3f} MB  {time.time() - start:.1f} s")
+    return ok
+
+
+def main(names):
+    for name in names:
+        if name not in CASES:
+            sys.exit(f"unknown case {name}")
+    CASES_DIR.mkdir(parents=True, exist_ok=True)
+    results = [generate(name) for name in names]
+    if not all(results):
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:] or list(CASES))
