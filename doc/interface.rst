@@ -175,7 +175,10 @@ TREADY is registered and low while:
 - BIST is pending or running, from the beat after the TLAST of the snapshot
   in progress (at once between snapshots) until BIST has finished.
 
-TREADY can fall in the middle of a snapshot; the source then waits.
+TREADY can fall in the middle of a snapshot; the source then waits. While
+BIST is pending, the snapshot in progress is paced with TREADY high at least
+every other cycle until its TLAST has been accepted, so that TREADY stays a
+register with no logic behind the TLAST pin.
 
 With two lanes (the delivered size) the block accepts one snapshot every 6
 cycles without throttling, for bands of 12 snapshots or more. Shorter bands,
