@@ -8,6 +8,7 @@
     "rtl/beam_power.sv",
     "rtl/beam_selector.sv",
     "rtl/carry_save_tree.sv",
+    "rtl/carry_select_adder.sv",
     "rtl/cdc_handshake.sv",
     "rtl/clock_gate.sv",
     "rtl/column_dft10.sv",

@@ -82,6 +82,30 @@ of input plus the pipeline latency, within the 20,000 that the requirements
 allow. With one lane a snapshot takes 10 cycles and the input is throttled to
 that rate.
 
+Latency and cycle count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model assumes a pipeline latency of ``L = 120`` cycles, split
+at the lanes. From the cycle in which a snapshot's last beat is accepted to
+its first lane step we allow 24 cycles, for the pin register and skid buffer,
+the column module, the deferred row write, the three-cycle SRAM read and the
+crossbar. From the last lane step of a band to the first beat of its report
+we allow 96 cycles, for the row module, power, accumulator and hand-over,
+the averager and top-k (at most 40 cycles a band) and the report register.
+
+A snapshot takes ``S = 10 / LANES`` lane cycles. With the input never idle
+and the host always ready, a stream of ``B`` beats that holds ``G`` good
+snapshots, and whose last report has depth ``k``, takes::
+
+    N = max(B - 1, 5 + S (G - 1)) + S + L + k - 1
+
+cycles from the first accepted beat to the last report beat, both counted.
+With two lanes the input sets the first term, and with one lane the lanes do.
+For a 273-PRB symbol (B = 19,656, G = 3,276, k = 8) this gives 19,787
+cycles with two lanes and 32,892 with one, so two lanes leave 213 cycles
+under the 20,000 that the requirements allow. The formula holds while every
+band has at least 12 snapshots, so that the averager never holds the lanes.
+
 Arithmetic
 ----------
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Writes the testbench vectors in tests/cases/ from the reference model
 import math
+import os
 import pathlib
 import sys
 import time
@@ -9,7 +10,8 @@ import numpy as np
 
 import beam_model as model
 
-CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+# CASES_DIR elsewhere lets a check regenerate the cases beside the committed ones
+CASES_DIR = pathlib.Path(os.environ.get("CASES_DIR") or pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
 ROW_INDEX = np.arange(model.ROWS)[:, None]
 COLUMN_INDEX = np.arange(model.COLUMNS)[None, :]
 
@@ -265,6 +267,203 @@ def case_bist():
     return stream, 0x704, [20 * band + 10 for band in BIST_BANDS]
 
 
+# arithmetic: rounding points, rounding carry of the average, ties and lists
+
+def linear_map(stage, count):
+    """Integer coefficients of a stage's unrounded outputs, output part by input part."""
+    columns = []
+    for index in range(2 * count):
+        unit = [(0, 0)] * count
+        unit[index // 2] = (1, 0) if index % 2 == 0 else (0, 1)
+        columns.append([part for value in stage(unit) for part in value])
+    return np.array(columns, dtype=np.int64).T
+
+
+COLUMN_MAP = linear_map(model.column_stage, model.COLUMNS)
+ROW_MAP = linear_map(model.row_stage, model.ROWS)
+ARITHMETIC_CONFIG = 0x704
+
+# A carried band is kept at the average exponent of the first band
+CARRY_BITS = 30
+CARRY_SNAPSHOTS = 24
+
+LIST_AMPLITUDES = (190.0, 175.0, 160.0, 145.0, 130.0, 115.0, 100.0, 85.0)
+
+
+def pairs(values):
+    return [(int(i), int(q)) for i, q in values]
+
+
+def plane_row(amplitude, kc, phase):
+    wave = amplitude * np.exp(1j * (2 * np.pi * kc * np.arange(model.COLUMNS) / model.COLUMNS + phase))
+    return np.stack([np.rint(wave.real), np.rint(wave.imag)], axis=-1).astype(np.int64)
+
+
+def boundary_residues(coefficients, shift):
+    """Unrounded values just below and exactly at the rounding point, modulo 2^shift."""
+    modulus = 1 << shift
+    step = int(np.gcd.reduce(np.append(coefficients, modulus)))
+    if step == modulus:
+        return None
+    return {"below": (modulus // 2 - step) % modulus, "at": modulus // 2}
+
+
+def steer(rng, coefficients, start, residue, shift, reach, low, high):
+    """Moves three entries of start by up to reach so that coefficients . vector = residue mod 2^shift."""
+    modulus = 1 << shift
+    offsets = np.arange(-reach, reach + 1)
+    grid = np.stack(np.meshgrid(offsets, offsets, offsets, indexing="ij"), axis=-1).reshape(-1, 3)
+    while True:
+        entries = rng.choice(len(start), size=3, replace=False)
+        base = int(coefficients @ start)
+        moved = (base + grid @ coefficients[entries]) % modulus
+        hits = grid[moved == residue]
+        if not len(hits):
+            continue
+        change = hits[np.argmin(np.abs(hits).sum(axis=1))]
+        vector = start.copy()
+        vector[entries] += change
+        if vector.min() >= low and vector.max() <= high:
+            return vector
+
+
+def column_boundary_snapshots(rng, kc):
+    """Identical rows whose bin kc sits just below or at the column rounding point, per part."""
+    result = []
+    for part in range(2):
+        output = 2 * kc + part
+        residues = boundary_residues(COLUMN_MAP[output], model.COLUMN_SHIFT)
+        for kind in ("below",) * 4 + ("at",) * 2:
+            start = plane_row(float(rng.uniform(900, 1300)), kc, float(rng.uniform(0, 2 * np.pi))).reshape(-1)
+            row = steer(rng, COLUMN_MAP[output], start, residues[kind], model.COLUMN_SHIFT, 40,
+                        model.SAMPLE_MIN, model.SAMPLE_MAX).reshape(model.COLUMNS, 2)
+            unrounded = model.column_stage(pairs(row))[kc][part]
+            if unrounded % (1 << model.COLUMN_SHIFT) != residues[kind]:
+                raise ValueError(f"column bin {kc} part {part} missed its rounding point")
+            result.append(np.repeat(row[None], model.ROWS, axis=0))
+    return result
+
+
+def flat_input(outputs, kc):
+    """Rows whose only nonzero column bin is kc (0 or 5) and equals outputs, since Y = (10 a + 8) >> 4."""
+    levels = -((8 - 16 * outputs) // 10)
+    sign = (-1) ** np.arange(model.COLUMNS) if kc == 5 else np.ones(model.COLUMNS, dtype=np.int64)
+    return levels[:, None, :] * sign[None, :, None]
+
+
+def row_boundary_snapshots(rng, kc):
+    """Snapshots whose row outputs of bin kc sit just below or at the row rounding point."""
+    result = []
+    limit = (16 * 2047 - 8) // 10 // 16
+    for output in range(2 * model.ROWS):
+        residues = boundary_residues(ROW_MAP[output], model.ROW_SHIFT)
+        if residues is None:
+            continue
+        for kind in ("below", "at"):
+            magnitude = rng.uniform(500, 1000, size=model.ROWS)
+            phase = rng.uniform(0, 2 * np.pi, size=model.ROWS)
+            start = np.rint(np.stack([magnitude * np.cos(phase), magnitude * np.sin(phase)], axis=-1))
+            outputs = steer(rng, ROW_MAP[output], start.astype(np.int64).reshape(-1), residues[kind],
+                            model.ROW_SHIFT, 24, -limit, limit).reshape(model.ROWS, 2)
+            snapshot = flat_input(outputs, kc)
+            bins = [model.column_dft10(pairs(row))[kc] for row in snapshot]
+            if bins != pairs(outputs) or model.row_stage(bins)[output // 2][output % 2] % (1 << model.ROW_SHIFT) != residues[kind]:
+                raise ValueError(f"row output {output} of bin {kc} missed its rounding point")
+            result.append(snapshot)
+    return result
+
+
+def carry_snapshots(rng, kc):
+    """Identical rows on bin kc whose band sum of beam kc rounds up to 2^CARRY_BITS as an average."""
+    output = slice(2 * kc, 2 * kc + 2)
+    library = {}
+    for amplitude in np.arange(1700.0, 1860.0, 0.5):
+        row = plane_row(amplitude, kc, float(rng.uniform(0, 2 * np.pi)))
+        bins = (COLUMN_MAP[output] @ row.reshape(-1) + (1 << (model.COLUMN_SHIFT - 1))) >> model.COLUMN_SHIFT
+        library.setdefault(int(bins @ bins), row)
+    # P = 36 |Y|^2 for identical rows, and the sum must lie in [2^L - 2^(L-22), 2^L)
+    low = -(-((1 << CARRY_BITS) - (1 << (CARRY_BITS - 22))) // 36)
+    high = ((1 << CARRY_BITS) - 1) // 36
+    values = sorted(library)
+    base = values[len(values) // 2]
+    for target in range(low, high + 1):
+        rest = target - (CARRY_SNAPSHOTS - 2) * base
+        for value in values:
+            if rest - value in library:
+                rows = [library[base]] * (CARRY_SNAPSHOTS - 2) + [library[value], library[rest - value]]
+                return [np.repeat(row[None], model.ROWS, axis=0) for row in rows]
+    raise ValueError(f"no band sum of beam {kc} rounds up to 2^{CARRY_BITS}")
+
+
+def list_paths(rng, position, scale):
+    """Eight beams of one word position (b mod 5), in falling amplitude."""
+    beams = [int(beam) for beam in rng.choice(np.arange(position, model.BEAMS, 5), size=8, replace=False)]
+    return beams, [Path(scale * amplitude, beam // 10, beam % 10, float(rng.uniform(0, 0.03)))
+                   for beam, amplitude in zip(beams, LIST_AMPLITUDES)]
+
+
+def case_arithmetic():
+    rng = np.random.default_rng(109)
+    stream = Stream()
+    ue = 16
+
+    def band(samples):
+        nonlocal ue
+        stream.band(ue, np.stack(samples) if isinstance(samples, list) else samples)
+        ue += 1
+
+    for kc in range(model.COLUMNS):
+        band(column_boundary_snapshots(rng, kc))
+    for kc in (0, 5):
+        band(row_boundary_snapshots(rng, kc))
+
+    # first band loads the sum, the second carries the average
+    for kc in range(5):
+        samples = np.stack(carry_snapshots(rng, kc))
+        stream.band(ue, samples)
+        stream.band(ue, samples)
+        ue += 1
+
+    # Each word position gets a strong band, a weaker one, and then an all-zero band
+    lists = []
+    zero = np.zeros((12, model.ROWS, model.COLUMNS, 2), dtype=np.int64)
+    for position in range(5):
+        for scale in (1.0, 0.5):
+            beams, paths = list_paths(rng, position, scale)
+            lists.append(beams)
+            band(snapshots(rng, 12, paths, 0.0))
+        band(zero)
+    stream.band(ue, zero)
+    stream.band(ue, zero)
+    return stream, ARITHMETIC_CONFIG, (), lists
+
+
+def check_arithmetic(block, lists):
+    ok = True
+    results = block.band_results
+    carried = results[12:22]
+    for band, result in enumerate(carried):
+        beam = band // 2
+        value = model.float_to_fixed(result["averages"][result["beams"].index(beam)])
+        if result["beams"][0] != beam or value & (value - 1):
+            print(f"  arithmetic: carry band {band} gives beam {beam} the average {value}, not a power of two")
+            ok = False
+    list_results = [result for result in results[22:] if any(result["sums"])]
+    for beams, result in zip(lists, list_results):
+        if result["beams"] != beams:
+            print(f"  arithmetic: list band ranks {result['beams']}, expected {beams}")
+            ok = False
+    zero_results = [result for result in results[22:] if not any(result["sums"])]
+    for result in zero_results:
+        if result["beams"] != list(range(model.TOP_BEAMS)) or any(result["averages"]):
+            print(f"  arithmetic: zero band ranks {result['beams']}")
+            ok = False
+    if len(list_results) != 10 or len(zero_results) != 7:
+        print(f"  arithmetic: {len(list_results)} list bands and {len(zero_results)} zero bands")
+        ok = False
+    return ok
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -274,6 +473,7 @@ CASES = {
     "averaging": case_averaging,
     "reset": case_reset,
     "bist": case_bist,
+    "arithmetic": case_arithmetic,
 }
 
 
@@ -294,6 +494,8 @@ def generate(name):
         ok = False
     if name == "averaging":
         ok = check_averaging(block)
+    if name == "arithmetic":
+        ok = check_arithmetic(block, built[3])
     if block.rows or block.dropping:
         print(f"  {name}: stimulus ends inside a snapshot")
         ok = False

@@ -108,7 +108,12 @@ module beam_accumulator #(
       logic [29:0]          row_power;
       logic [SUM_WIDTH-1:0] added;
       assign row_power = power[180*lane+30*row +: 30];
-      assign added = ring_head[lane][row] + SUM_WIDTH'(row_power);
+      carry_select_adder #(.WIDTH(SUM_WIDTH), .LOW(20)) adder (
+        .a(ring_head[lane][row]),
+        .b(SUM_WIDTH'(row_power)),
+        .carry_in(1'b0),
+        .sum(added)
+      );
       assign sum_next[lane][row] = load ? SUM_WIDTH'(row_power) : added;
     end
 

@@ -64,6 +64,27 @@ module beam_selector #(
     .rst_n_out(apb_alive)
   );
 
+  // Stream handshake gates
+  // TREADY and TVALID fall at once with their resets. The core reset fans out to every
+  // control flop, so each port gate has a synchronizer of its own that sits at its pins,
+  // one stage longer so that it is never merged with the core's.
+  logic ingest_port_n;
+  logic report_port_n;
+
+  reset_sync #(.STAGES(3)) ingest_port_reset (
+    .clk(clk),
+    .rst_n_in(rst_n && presetn),
+    .test_mode(test_mode),
+    .rst_n_out(ingest_port_n)
+  );
+
+  reset_sync #(.STAGES(3)) report_port_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(report_port_n)
+  );
+
   // Registers and crossings
   logic [6:0]  cfg_word;
   logic [31:0] status_apb;
@@ -135,6 +156,7 @@ module beam_selector #(
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
     .apb_alive(apb_alive),
+    .port_enable(ingest_port_n),
     .cfg_valid(cfg_valid),
     .cfg_weight(cfg_core[3:0]),
     .cfg_depth_m1(cfg_core[6:4]),
@@ -395,6 +417,7 @@ module beam_selector #(
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(m_axis_tready),
+    .port_enable(report_port_n),
     .report_sent(report_sent),
     .idle(report_idle)
   );

@@ -16,6 +16,7 @@ module report_stream (
   output logic         m_axis_tlast,
   output logic         m_axis_tvalid,
   input  logic         m_axis_tready,
+  input  logic         port_enable,
   output logic         report_sent,
   output logic         idle
 );
@@ -85,7 +86,9 @@ module report_stream (
       if (advance) begin
         rank_q <= beat_last ? 3'd0 : rank_q + 3'd1;
       end
-      if (advance && beat_last) begin
+      // The count moves a cycle after the last beat, off the TREADY path. The next
+      // result cannot be loaded before the take has been seen.
+      if (take_q) begin
         sequence_q <= sequence_q + 8'd1;
       end
       take_q <= advance && beat_last;
@@ -97,7 +100,8 @@ module report_stream (
   assign result_take = take_q;
   assign m_axis_tdata = data_q;
   assign m_axis_tlast = last_q;
-  assign m_axis_tvalid = valid_q && rst_n;
+  // port_enable is a reset copy of its own beside the pins, low at once on rst_n
+  assign m_axis_tvalid = valid_q && port_enable;
   assign report_sent = sent_q;
   assign idle = !valid_q && rank_q == 3'd0 && !take_q;
 endmodule

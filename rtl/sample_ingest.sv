@@ -13,6 +13,7 @@ module sample_ingest (
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
   input  logic         apb_alive,
+  input  logic         port_enable,
   input  logic         cfg_valid,
   input  logic [3:0]   cfg_weight,
   input  logic [2:0]   cfg_depth_m1,
@@ -296,7 +297,8 @@ module sample_ingest (
   end
 
   // Outputs
-  assign s_axis_tready = tready_q && rst_n && apb_alive;
+  // port_enable is a reset copy of its own beside the pins, low at once on either reset
+  assign s_axis_tready = tready_q && port_enable;
   assign row_valid = row_valid_q;
   assign row_data = row_data_q;
   assign row_side = row_side_q;

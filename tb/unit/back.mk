@@ -17,7 +17,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wall -Wno-UNUSEDS
 TESTS := beam_accumulator_lanes2 beam_accumulator_lanes1 average_update average_sram power_average \
          topk_select report_stream back_chain_lanes2 back_chain_lanes1
 
-ACCUMULATOR_SOURCES := $(CLOCK_GATE_MODEL) $(RTL)/beam_accumulator.sv
+ACCUMULATOR_SOURCES := $(CLOCK_GATE_MODEL) $(RTL)/beam_accumulator.sv $(RTL)/carry_select_adder.sv
 AVERAGER_SOURCES := $(CLOCK_GATE_MODEL) $(SRAM_MODEL) $(RTL)/average_sram.sv $(RTL)/average_update.sv $(RTL)/power_average.sv
 TOPK_SOURCES := $(CLOCK_GATE_MODEL) $(RTL)/topk_select.sv
 REPORT_SOURCES := $(CLOCK_GATE_MODEL) $(RTL)/report_stream.sv

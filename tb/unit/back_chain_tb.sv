@@ -143,6 +143,7 @@ module back_chain_tb;
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tvalid   (m_axis_tvalid),
     .m_axis_tready   (m_axis_tready),
+    .port_enable     (rst_n),
     .report_sent     (report_sent),
     .idle            (report_idle)
   );

@@ -79,6 +79,7 @@ module sample_path_tb #(
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
     .apb_alive      (apb_alive),
+    .port_enable    (rst_n && apb_alive),
     .cfg_valid      (cfg_valid),
     .cfg_weight     (cfg_weight),
     .cfg_depth_m1   (cfg_depth_m1),
