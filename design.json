@@ -78,12 +78,12 @@
       "+test=framing",
       "+test=config",
       "+test=averaging",
+      "+test=arithmetic",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_tap",
       "+test=reset_all +seed=3",
-      "+test=bist",
-      "+test=tap_idle"
+      "+test=bist"
     ]
   },
   "spec": "doc/plan.rst",

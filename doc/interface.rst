@@ -273,7 +273,8 @@ PRDATA zero and change nothing, as does a write to a read-only register.
        errors (holds at 0xFFFF); both cleared by ``rst_n``
 
 STATUS is a copy that the core sends continuously, so it lags the core by
-up to 200 ns.
+up to 200 ns. After ``presetn`` it reads zero until the next copy has
+arrived, at most 200 ns after the reset ends.
 
 A band runs the configuration that had crossed when its first snapshot's
 first beat was taken into the core. A CONFIG write therefore applies to every

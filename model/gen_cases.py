@@ -283,7 +283,7 @@ COLUMN_MAP = linear_map(model.column_stage, model.COLUMNS)
 ROW_MAP = linear_map(model.row_stage, model.ROWS)
 ARITHMETIC_CONFIG = 0x704
 
-# A carried band is kept at the average exponent of the first band
+# Carry bands sum to just below 2^CARRY_BITS, so the average rounds up to it
 CARRY_BITS = 30
 CARRY_SNAPSHOTS = 24
 
@@ -313,10 +313,9 @@ def steer(rng, coefficients, start, residue, shift, reach, low, high):
     modulus = 1 << shift
     offsets = np.arange(-reach, reach + 1)
     grid = np.stack(np.meshgrid(offsets, offsets, offsets, indexing="ij"), axis=-1).reshape(-1, 3)
-    while True:
+    for _ in range(1000):
         entries = rng.choice(len(start), size=3, replace=False)
-        base = int(coefficients @ start)
-        moved = (base + grid @ coefficients[entries]) % modulus
+        moved = (int(coefficients @ start) + grid @ coefficients[entries]) % modulus
         hits = grid[moved == residue]
         if not len(hits):
             continue
@@ -325,6 +324,23 @@ def steer(rng, coefficients, start, residue, shift, reach, low, high):
         vector[entries] += change
         if vector.min() >= low and vector.max() <= high:
             return vector
+    raise ValueError(f"no vector reaches residue {residue} modulo 2^{shift}")
+
+
+def solve_entry(rng, coefficients, draw, residue, shift, low, high):
+    """Sets one entry with an odd coefficient so that coefficients . vector = residue mod 2^shift."""
+    modulus = 1 << shift
+    odd = np.flatnonzero(coefficients % 2)
+    for _ in range(1000):
+        vector = draw()
+        entry = int(rng.choice(odd))
+        rest = int(coefficients @ vector) - int(coefficients[entry]) * int(vector[entry])
+        value = (residue - rest) * pow(int(coefficients[entry]), -1, modulus) % modulus
+        value -= modulus if value >= modulus // 2 else 0
+        if low <= value <= high:
+            vector[entry] = value
+            return vector
+    raise ValueError(f"no vector reaches residue {residue} modulo 2^{shift}")
 
 
 def column_boundary_snapshots(rng, kc):
@@ -351,23 +367,28 @@ def flat_input(outputs, kc):
     return levels[:, None, :] * sign[None, :, None]
 
 
+def random_outputs(rng):
+    magnitude = rng.uniform(500, 1000, size=model.ROWS)
+    phase = rng.uniform(0, 2 * np.pi, size=model.ROWS)
+    outputs = np.stack([magnitude * np.cos(phase), magnitude * np.sin(phase)], axis=-1)
+    return np.rint(outputs).astype(np.int64).reshape(-1)
+
+
 def row_boundary_snapshots(rng, kc):
     """Snapshots whose row outputs of bin kc sit just below or at the row rounding point."""
     result = []
-    limit = (16 * 2047 - 8) // 10 // 16
+    limit = (10 * model.SAMPLE_MAX + 8) // 16 - 1
     for output in range(2 * model.ROWS):
         residues = boundary_residues(ROW_MAP[output], model.ROW_SHIFT)
         if residues is None:
             continue
         for kind in ("below", "at"):
-            magnitude = rng.uniform(500, 1000, size=model.ROWS)
-            phase = rng.uniform(0, 2 * np.pi, size=model.ROWS)
-            start = np.rint(np.stack([magnitude * np.cos(phase), magnitude * np.sin(phase)], axis=-1))
-            outputs = steer(rng, ROW_MAP[output], start.astype(np.int64).reshape(-1), residues[kind],
-                            model.ROW_SHIFT, 24, -limit, limit).reshape(model.ROWS, 2)
+            outputs = solve_entry(rng, ROW_MAP[output], lambda: random_outputs(rng), residues[kind],
+                                  model.ROW_SHIFT, -limit, limit).reshape(model.ROWS, 2)
             snapshot = flat_input(outputs, kc)
             bins = [model.column_dft10(pairs(row))[kc] for row in snapshot]
-            if bins != pairs(outputs) or model.row_stage(bins)[output // 2][output % 2] % (1 << model.ROW_SHIFT) != residues[kind]:
+            unrounded = model.row_stage(bins)[output // 2][output % 2]
+            if bins != pairs(outputs) or unrounded % (1 << model.ROW_SHIFT) != residues[kind]:
                 raise ValueError(f"row output {output} of bin {kc} missed its rounding point")
             result.append(snapshot)
     return result
@@ -377,8 +398,8 @@ def carry_snapshots(rng, kc):
     """Identical rows on bin kc whose band sum of beam kc rounds up to 2^CARRY_BITS as an average."""
     output = slice(2 * kc, 2 * kc + 2)
     library = {}
-    for amplitude in np.arange(1700.0, 1860.0, 0.5):
-        row = plane_row(amplitude, kc, float(rng.uniform(0, 2 * np.pi)))
+    for amplitude, phase in zip(rng.uniform(1700.0, 1860.0, size=20000), rng.uniform(0, 2 * np.pi, size=20000)):
+        row = plane_row(amplitude, kc, phase)
         bins = (COLUMN_MAP[output] @ row.reshape(-1) + (1 << (model.COLUMN_SHIFT - 1))) >> model.COLUMN_SHIFT
         library.setdefault(int(bins @ bins), row)
     # P = 36 |Y|^2 for identical rows, and the sum must lie in [2^L - 2^(L-22), 2^L)
@@ -405,62 +426,56 @@ def list_paths(rng, position, scale):
 def case_arithmetic():
     rng = np.random.default_rng(109)
     stream = Stream()
+    expected = []
     ue = 16
 
-    def band(samples):
+    def band(samples, what, count=1):
         nonlocal ue
-        stream.band(ue, np.stack(samples) if isinstance(samples, list) else samples)
+        for _ in range(count):
+            stream.band(ue, np.stack(samples))
+            expected.append(what)
         ue += 1
 
     for kc in range(model.COLUMNS):
-        band(column_boundary_snapshots(rng, kc))
+        band(column_boundary_snapshots(rng, kc), ("strongest", kc))
     for kc in (0, 5):
-        band(row_boundary_snapshots(rng, kc))
+        band(row_boundary_snapshots(rng, kc), ("reported", [10 * kr + kc for kr in range(model.ROWS)]))
 
-    # first band loads the sum, the second carries the average
+    # The first band loads the sum and the second carries the average
     for kc in range(5):
-        samples = np.stack(carry_snapshots(rng, kc))
-        stream.band(ue, samples)
-        stream.band(ue, samples)
-        ue += 1
+        band(carry_snapshots(rng, kc), ("carry", kc), count=2)
 
-    # Each word position gets a strong band, a weaker one, and then an all-zero band
-    lists = []
+    # Each word position gets a strong band, one whose beams all lie below the
+    # eighth beam of the strong band, and then an all-zero band
     zero = np.zeros((12, model.ROWS, model.COLUMNS, 2), dtype=np.int64)
     for position in range(5):
-        for scale in (1.0, 0.5):
+        for scale in (1.0, 0.25):
             beams, paths = list_paths(rng, position, scale)
-            lists.append(beams)
-            band(snapshots(rng, 12, paths, 0.0))
-        band(zero)
-    stream.band(ue, zero)
-    stream.band(ue, zero)
-    return stream, ARITHMETIC_CONFIG, (), lists
+            band(snapshots(rng, 12, paths, 0.0), ("ranks", beams))
+        band(zero, ("zero", None))
+    band(zero, ("zero", None), count=2)
+    return stream, ARITHMETIC_CONFIG, (), expected
 
 
-def check_arithmetic(block, lists):
-    ok = True
-    results = block.band_results
-    carried = results[12:22]
-    for band, result in enumerate(carried):
-        beam = band // 2
-        value = model.float_to_fixed(result["averages"][result["beams"].index(beam)])
-        if result["beams"][0] != beam or value & (value - 1):
-            print(f"  arithmetic: carry band {band} gives beam {beam} the average {value}, not a power of two")
+def check_arithmetic(block, expected):
+    ok = len(block.band_results) == len(expected)
+    for band, (result, (kind, beams)) in enumerate(zip(block.band_results, expected)):
+        ranked = result["beams"]
+        averages = dict(zip(ranked, result["averages"]))
+        if kind == "strongest":
+            good = ranked[0] == beams
+        elif kind == "reported":
+            good = set(beams) <= set(ranked)
+        elif kind == "carry":
+            carried = model.float_to_fixed(averages[beams])
+            good = ranked[0] == beams and carried == 1 << (CARRY_BITS + model.FRACTION_BITS)
+        elif kind == "ranks":
+            good = ranked == beams
+        else:
+            good = ranked == list(range(model.TOP_BEAMS)) and not any(result["averages"])
+        if not good:
+            print(f"  arithmetic: band {band} ({kind}) ranks {ranked}, averages {result['averages']}")
             ok = False
-    list_results = [result for result in results[22:] if any(result["sums"])]
-    for beams, result in zip(lists, list_results):
-        if result["beams"] != beams:
-            print(f"  arithmetic: list band ranks {result['beams']}, expected {beams}")
-            ok = False
-    zero_results = [result for result in results[22:] if not any(result["sums"])]
-    for result in zero_results:
-        if result["beams"] != list(range(model.TOP_BEAMS)) or any(result["averages"]):
-            print(f"  arithmetic: zero band ranks {result['beams']}")
-            ok = False
-    if len(list_results) != 10 or len(zero_results) != 7:
-        print(f"  arithmetic: {len(list_results)} list bands and {len(zero_results)} zero bands")
-        ok = False
     return ok
 
 
