@@ -1,0 +1,86 @@
+# Implementation flow targets, included from the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/beam_selector/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+# The platform sets DONT_USE_CELLS after the design's config, so the list goes on the
+# command line. DFFHQx4 and DFFLQx4 have no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# Extra ORFS variables for a trial run, such as another netlist or die
+FLOW_ARGS ?=
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
+	NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+# Stage inputs
+# ORFS decides by file dates, which a fresh checkout renews. Each stage here depends
+# instead on a digest of its own section of flow/config.mk and of its scripts, which
+# changes only with their content.
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SECTIONS = Synthesis|Floorplan|Macro placement|Taps|Power grid|Placement|Clock tree|Final report
+synth_inputs = $(FLOW_RTL)
+floorplan_inputs = flow/pins.tcl flow/scan_flops.tcl $(wildcard constraints/*.sdc)
+macros_inputs = flow/macros.tcl
+taps_inputs = flow/taps.tcl
+pdn_inputs = flow/pdn.tcl
+place_inputs =
+
+$(FLOW_STAMPS)/%.digest: FORCE
+	@mkdir -p $(@D)
+	@{ awk -v section='$(section_$*)' -v headers='^# ($(FLOW_SECTIONS))$$' \
+	    '$$0 ~ headers { current = substr($$0, 3) } current == "" || current == section' flow/config.mk; \
+	  echo '$(FLOW_DONT_USE) $(FLOW_ARGS)'; cat $($*_inputs) /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+section_synth = Synthesis
+section_floorplan = Floorplan
+section_macros = Macro placement
+section_taps = Taps
+section_pdn = Power grid
+section_place = Placement
+
+# Stages
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.digest
+	$(ORFS) $(if $(filter command line,$(origin FLOW_RTL)),VERILOG_FILES='$(abspath $(FLOW_RTL))') \
+	    do-yosys-canonicalize do-yosys do-1_synth
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.digest
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) do-2_1_floorplan
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_STAMPS)/macros.digest
+	$(ORFS) do-2_2_floorplan_macro
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_STAMPS)/taps.digest
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_STAMPS)/pdn.digest
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.digest
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	    do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: synth floorplan place check-floorplan mode-timing FORCE
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# Checks and reports on the placed design
+CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+check-floorplan: $(CHECK_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_ODB=$(abspath $(CHECK_ODB))
+
+TIMING_MODES = func shift capture bist
+mode-timing: $(CHECK_ODB)
+	for mode in $(TIMING_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl RUN_LOG_NAME_STEM=timing_$$mode \
+	      CHECK_ODB=$(abspath $(CHECK_ODB)) TIMING_MODE=$$mode || exit 1; \
+	done
+
+FORCE:

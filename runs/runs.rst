@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack figures are at the
+slow corner in ``func`` with ideal clocks and parasitics estimated from the
+placement; hold is the worst hold slack there. Overflow and DRC are empty
+until a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - core area (um2)
+   * - `place-1 <place-1.rst>`_
+     - cae4364
+     - global and detailed placement
+     - -299.8
+     - -570.1
+     -
+     -
+     -
+     - 56,385
+   * - `place-2 <place-2.rst>`_
+     - aaf6581
+     - global and detailed placement
+     - -16.5
+     - -16.5
+     - +12.2
+     -
+     -
+     - 56,385
