@@ -119,9 +119,9 @@ foreach macro $macros {
       incr covered [$span dy]
     }
   }
-  if {$covered < 0.9 * [$box dy]} {
+  if {$covered < 0.9 * [$box getDY]} {
     fail [format "macro %s has rows along %.0f%% of its pin edge" [$macro getName] \
-      [expr {100.0 * $covered / [$box dy]}]]
+      [expr {100.0 * $covered / [$box getDY]}]]
   }
 }
 
