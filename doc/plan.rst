@@ -495,3 +495,74 @@ presented in the same cycle as the operation, and returns a one-cycle
 ``bist_error`` five cycles after a checked read whose word has any bit other
 than ``bist_expect``. The controller drives a separate ``bist_ce`` for each
 group (``bist_ce_row``, ``bist_ce_avg``), so only one group runs at a time.
+
+Timing budget
+-------------
+
+The core clock leaves 888.9 ps less 27 ps of setup uncertainty, and every
+cell and net is derated by 5% (10% on the SRAMs, which have a typical view
+only). The port budgets count from the mean clock arrival at the port
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - room at the slow corner
+     - how the RTL meets it
+   * - sample stream pins to registers
+     - 888.9 - 578 - 27 = 284 ps
+     - pin registers with no logic ahead of them
+   * - ``s_axis_tready``
+     - 284 ps
+     - a register and one AND gate with a reset copy of its own
+   * - report outputs, ``m_axis_tready``
+     - 888.9 - 400 - 27 = 462 ps
+     - output registers behind a clock gate enabled through one gate
+   * - APB
+     - 10 ns - 4.5 ns - 27 ps on ``pclk``
+     - registers read combinationally, zero wait states
+   * - test port
+     - 40% of the 40 ns TCK each way
+     - TDO from a falling-edge register
+   * - SRAM read
+     - 218 ps plus 10% to the read register at the macro pins
+     - nothing between the macro and its read register
+   * - crossbar
+     - one cycle across about 150 um of macro edge
+     - a one-hot select and one mux level
+   * - datapath stages
+     - about 780 ps after uncertainty and derate
+     - at most about 600 ps of logic per stage unplaced; wide adds split
+       into carry-select halves
+
+Crossings between ``clk``, ``pclk`` and ``tck`` are bounded at one core
+clock period with ``set_max_delay -ignore_clock_latency`` and carry no hold
+check. Each is a two-flop synchronizer or the held data of a four-phase
+handshake, so the bound only keeps the wires short.
+
+Floorplan
+---------
+
+The die is a 1.4:1 rectangle of 286.1 x 204.4 um, with the core 2.16 um
+inside it. The first synthesis gave 14,854 um2 of standard cells, scan
+replacement adds 1,459 um2 and the nine macros take 13,550 um2 (six of
+33.25 x 46.8 um and three of 16.72 x 84 um), so 53% starting utilization
+needs a core of 56,345 um2.
+
+The data flow runs west to east. The sample stream enters on the west edge
+into the ingest and column module. The six row SRAMs stand in two columns of
+three, 34 um in from the west edge of the core, with a 34 um spine between
+them: rows 0 to 2 are mirrored (MY) so that their pins face east into the
+spine, rows 3 to 5 are unturned (R0) with their pins facing west. The
+snapshot read registers, crossbar, lanes and band sums fill the spine and
+the region east of it. The three average SRAMs stand side by side at the
+east edge, 20 um apart, with their pins facing west toward the averager and
+top-k selector. The report stream, APB and the test port sit on the east
+edge, ``clk`` and ``rst_n`` on the north edge and the scan ports on the
+south edge. Macros are never turned by 90 degrees, because their pins are
+M4 shapes on one vertical edge.
+
+Signals route on M1 to M7. The grid has the kit's M1 and M2 rails, straps
+on M5 to M7 and M8 and M9 straps under bumps on a 50 um checkerboard of VDD
+and VSS (5 columns by 4 rows over the block).
