@@ -43,9 +43,3 @@ Other figures of the run:
 - ``signoff run --early`` on the placed database: lock, placement, sdc,
   constrained and exceptions pass in every mode
 - ``scripts/check_floorplan.tcl``: passes
-
-.. image:: img/placed.png
-
-The picture (``scripts/placement_picture.py`` on the placed DEF) shows cell
-density in grey and the macros in blue: the two columns of row SRAMs with
-the spine between them, and the three average SRAMs in the east region.

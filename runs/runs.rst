@@ -36,3 +36,12 @@ until a run reaches global and detailed routing.
      -
      -
      - 56,385
+   * - `place-3 <place-3.rst>`_
+     - 09c7613
+     - global and detailed placement (landing checks)
+     - -45.2
+     - -45.2
+     - +12.1
+     -
+     -
+     - 56,385
