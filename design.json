@@ -64,6 +64,7 @@
   "bench": {
     "top": "beam_selector_tb",
     "files": [
+      "tb/bench_faults.sv",
       "tb/beam_selector_tb.sv"
     ],
     "inc": [],

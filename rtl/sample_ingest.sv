@@ -296,9 +296,22 @@ module sample_ingest (
     end
   end
 
+  // TREADY register at the pin
+  // A copy of tready_q that no other logic reads, cleared at once by the port's own
+  // reset copy, so that synthesis cannot share its output gate with the ingest control
+  // and the pin is one flop away from the register.
+  logic tready_port_q;
+
+  always_ff @(posedge clk or negedge port_enable) begin
+    if (!port_enable) begin
+      tready_port_q <= 1'b0;
+    end else begin
+      tready_port_q <= tready_next;
+    end
+  end
+
   // Outputs
-  // port_enable is a reset copy of its own beside the pins, low at once on either reset
-  assign s_axis_tready = tready_q && port_enable;
+  assign s_axis_tready = tready_port_q;
   assign row_valid = row_valid_q;
   assign row_data = row_data_q;
   assign row_side = row_side_q;

@@ -45,3 +45,12 @@ until a run reaches global and detailed routing.
      -
      -
      - 56,385
+   * - `cts-trial <cts-trial.rst>`_
+     - aaf6581
+     - stock clock tree (stopped in global routing)
+     - -584.3
+     - -20,969.5
+     -
+     -
+     -
+     - 56,385

@@ -9,7 +9,7 @@ SEED ?= 1
 
 # Clock gate wrapper with the cell model, and the average SRAM macro model
 CLOCK_GATE_MODEL ?= $(RTL)/clock_gate.sv $(ROOT)/tb/cells/ICGx1_ASAP7_75t_R.v
-SRAM_MODEL ?= $(ROOT)/tb/models/fakeram_256x128.sv
+SRAM_MODEL ?= $(ROOT)/tb/bench_faults.sv $(ROOT)/tb/models/fakeram_256x128.sv
 
 VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-fatal --x-assign unique --x-initial unique

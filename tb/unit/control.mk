@@ -24,7 +24,7 @@ mbist_controller_SOURCES := $(RTL)/sync_bit.sv $(RTL)/mbist_controller.sv $(UNIT
 wrappers_SOURCES := $(CELLS)/ICGx1_ASAP7_75t_R.v $(RTL)/clock_gate.sv $(RTL)/sync_bit.sv $(RTL)/reset_sync.sv \
   $(UNIT)/wrappers_tb.sv
 
-bist_path_SOURCES := $(CELLS)/ICGx1_ASAP7_75t_R.v $(MODELS)/fakeram7_64x256.sv $(MODELS)/fakeram_256x128.sv \
+bist_path_SOURCES := $(CELLS)/ICGx1_ASAP7_75t_R.v $(ROOT)/tb/bench_faults.sv $(MODELS)/fakeram7_64x256.sv $(MODELS)/fakeram_256x128.sv \
   $(wildcard $(RTL)/*.sv) $(UNIT)/bist_path_tb.sv
 
 CONTROL_RTL := $(RTL)/sync_bit.sv $(RTL)/reset_sync.sv $(RTL)/clock_gate.sv $(RTL)/cdc_handshake.sv \

@@ -15,7 +15,7 @@ SOURCES := \
   $(RTL_DIR)/row_sram.sv \
   $(RTL_DIR)/snapshot_store.sv \
   $(RTL_DIR)/snapshot_crossbar.sv \
-  $(MODEL_DIR)/fakeram7_64x256.sv \
+  $(ROOT)/tb/bench_faults.sv $(MODEL_DIR)/fakeram7_64x256.sv \
   $(ROOT)/tb/unit/column_delay.sv \
   $(ROOT)/tb/unit/sample_path_tb.sv \
   $(CLOCK_GATE)
@@ -33,7 +33,7 @@ all: lint lanes2 lanes1 models
 lint:
 	for top in sample_ingest snapshot_store snapshot_crossbar; do \
 	  verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-SYNCASYNCNET --top-module $$top \
-	    $(RTL) $(MODEL_DIR)/fakeram7_64x256.sv $(CLOCK_GATE) || exit 1; \
+	    $(RTL) $(ROOT)/tb/bench_faults.sv $(MODEL_DIR)/fakeram7_64x256.sv $(CLOCK_GATE) || exit 1; \
 	done
 
 lanes2 lanes1: lanes%: $(SOURCES)
@@ -44,7 +44,7 @@ lanes2 lanes1: lanes%: $(SOURCES)
 	$(BUILD)/lanes$*/sample_path_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 | tee $(BUILD)/lanes$*.log
 	@grep -q '^PASS' $(BUILD)/lanes$*.log
 
-MODELS := $(MODEL_DIR)/fakeram7_64x256.sv $(MODEL_DIR)/fakeram_256x128.sv $(ROOT)/tb/unit/fakeram_models_tb.sv
+MODELS := $(ROOT)/tb/bench_faults.sv $(MODEL_DIR)/fakeram7_64x256.sv $(MODEL_DIR)/fakeram_256x128.sv $(ROOT)/tb/unit/fakeram_models_tb.sv
 
 models: $(MODELS)
 	mkdir -p $(BUILD)
