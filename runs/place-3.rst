@@ -51,11 +51,5 @@ ingest's own use of ``tready_q``, and placement put that gate with the
 ingest control logic, about a buffer's reach from the west edge. The
 register-to-register paths keep at least +23.0 ps. ``place-2`` had the same
 RTL with earlier flow settings and read -16.5 ps on this path, so the
-figure moves with placement. The fix planned for the clock-tree stage is a
-TREADY register of its own at the pin, which no other logic reads.
-
-.. image:: img/placed.png
-
-The picture (``scripts/placement_picture.py`` on the placed DEF) shows cell
-density in grey and the macros in blue: the two columns of row SRAMs with
-the spine between them, and the three average SRAMs in the east region.
+figure moves with placement. The fix, a TREADY register of its own that no
+other logic reads, is in ``place-4``.

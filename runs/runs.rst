@@ -54,3 +54,12 @@ until a run reaches global and detailed routing.
      -
      -
      - 56,385
+   * - `place-4 <place-4.rst>`_
+     - 4ff87c6
+     - global and detailed placement (landing checks)
+     - 0.0 (+4.5)
+     - 0.0
+     - +12.1
+     -
+     -
+     - 56,385

@@ -11,7 +11,7 @@ one flat block, `beam_selector`, in ASAP7 at 1.125 GHz.
 
 ![Placed block: cell density in grey, SRAM macros in blue](runs/img/placed.png)
 
-The placed block (run `place-3`, drawn by `scripts/placement_picture.py` from its DEF): the six row SRAMs in two columns with the
+The placed block (run `place-4`, drawn by `scripts/placement_picture.py` from its DEF): the six row SRAMs in two columns with the
 spine of crossbar, lanes and band sums between them, the column module to
 the west, and the averager's three SRAMs to the east.
 
@@ -22,27 +22,25 @@ are complete, and the flow reaches a placed database. Clock tree, routing,
 GDS and the whole sign-off run are open.
 
 Figures below come from the runs named beside them (records in `runs/`).
-`place-3` is the landing checks run from a clean clone of commit 09c7613,
-whose RTL, flow and constraints are those of this commit; `place-2` ran the
-same RTL with earlier flow settings. Coverage is from commit 7b8ad34, whose
-RTL and bench are those of this commit.
+`place-4` is the landing checks run from a clean clone of commit 4ff87c6,
+whose RTL, flow and constraints are those of this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,758 cycles | bench `+test=workload` |
+| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,758 cycles | bench `+test=workload`, `place-4` |
 | lane duty over the power window | 100% | 100.0% | bench `+test=workload` |
-| testbench on RTL | 12 runs pass | 12 of 12 pass, 4.7 s | `signoff --only bench` |
-| coverage, lines / branches | 90% / 90% | 99.25% / 96.41% | `signoff --only coverage` |
-| setup WNS, placed, slow corner, `func` | no worse than -44 ps at placement | -45.2 ps (TNS -45.2), one path: `s_axis_tready` | `place-3` |
-| setup WNS, placed, `shift` / `capture` / `bist` | no worse than -44 ps | 0.0 / -15.4 / -45.2 ps | `place-3` |
-| worst hold, placed, ideal clocks | not negative | +12.1 ps | `place-3` |
-| SLVT share | at most 25% | 11.4% | `place-3` |
-| instances | about 50,000 (ceiling 100,000) | 106,631 synthesized, 111,862 placed | `place-3` |
-| starting utilization | 53% | 53.1% | `place-3` |
-| die outline | 1.4:1 | 286.1 x 204.4 um | `place-3` |
-| constraints and taps before routing | pass | lock, placement, sdc, constrained, exceptions pass | `signoff --early`, `place-3` |
-| mutants, all / control | 26 of 30 / 14 of 20 | 27 / 17 | `place-3` (landing checks) |
-| routed timing, IR drop, DRC, LVS, power | sign-off | not run yet | |
+| testbench on RTL | 12 runs pass | 12 of 12 pass, 4.7 s | `place-4` (landing checks) |
+| coverage, lines / branches | 90% / 90% | 99.25% / 96.41% | `signoff --only coverage`, commit 7b8ad34 |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 / 17 | `place-4` (landing checks) |
+| setup WNS, placed, slow corner, `func` | no worse than -44 ps at placement | met, worst +4.5 ps (`s_axis_tready`) | `place-4` |
+| setup WNS, placed, `shift` / `capture` / `bist` | no worse than -44 ps | met / met (+4.5 ps) / met (+4.5 ps) | `place-4` |
+| worst hold, placed, ideal clocks | not negative | +12.1 ps | `place-4` |
+| SLVT share | at most 25% | 10.2% | `place-4` |
+| instances | about 50,000 (ceiling 100,000) | 106,751 synthesized, 111,995 placed | `place-4` |
+| starting utilization | 53% | 53.1% | `place-4` |
+| die outline | 1.4:1 | 286.1 x 204.4 um | `place-4` |
+| constraints and taps before routing | pass | lock, placement, sdc, constrained, exceptions pass | `signoff --early`, `place-4` |
+| clock tree, routed timing, IR drop, DRC, LVS, power | sign-off | not built; a stock tree trial read 641 ps of insertion and 379 ps of skew | `cts-trial` |
 | scan chains within 2%, BIST on the final netlist | pass | not run yet (scan flops are in, chains not stitched) | |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
@@ -64,10 +62,8 @@ Open: scan chain stitching with lockup latches, the clock tree with the SRAM
 clock advance, routing, GDS, the power and IR analysis, the ECO stage and a
 whole `signoff run`; the four-state Icarus simulation of the whole block
 (Icarus rejects the unpacked array parameters of five modules); the
-instance count against the 50,000 estimate; `s_axis_tready` misses its
-284 ps output budget by 45.2 ps at placement (`place-3`), 1.2 ps beyond the
-44 ps allowed at this stage, because synthesis shares its gate with the
-ingest's own logic; the fix is a TREADY register of its own at the pin.
+instance count against the 50,000 estimate; the review table's rows 8 to
+10, which name power, IR and routing runs that do not exist yet.
 
 ## Layout of the repository
 
