@@ -68,7 +68,8 @@ module report_stream (
       last_q <= 1'b0;
     end else begin
       valid_q <= beat_ready;
-      last_q <= beat_last;
+      // Low without a beat: the depth compared is unset until the first result
+      last_q <= beat_ready && beat_last;
     end
   end
 
