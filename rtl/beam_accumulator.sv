@@ -108,7 +108,7 @@ module beam_accumulator #(
       logic [29:0]          row_power;
       logic [SUM_WIDTH-1:0] added;
       assign row_power = power[180*lane+30*row +: 30];
-      carry_select_adder #(.WIDTH(SUM_WIDTH), .LOW(20)) adder (
+      carry_select_adder #(.WIDTH(SUM_WIDTH), .LOW(14), .MIDDLE(14)) adder (
         .a(ring_head[lane][row]),
         .b(SUM_WIDTH'(row_power)),
         .carry_in(1'b0),
