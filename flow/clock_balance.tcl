@@ -6,9 +6,14 @@
 # mean rising arrival at the ungated registers. A late gate's clock input moves up the
 # tree by as many levels as come nearest, and an early one gets clock buffers ahead of
 # it. An SRAM's gate aims ahead of the mean instead, because the macro inputs need hold
-# and the read path has room. Timing must be loaded, with the built tree propagated.
+# and the read path has room, and so does each SRAM read register's gate. Timing must be
+# loaded, with the built tree propagated.
 set block [ord::get_db_block]
 set sram_advance_ps 80.0
+# The SRAM read registers take the macro output with over 600 ps to spare at the slow
+# corner, while their paths into the averager's decode missed by 56 ps when clocked at
+# the mean, so their gates aim ahead of it too.
+set read_advance_ps 60.0
 set least_move_ps 10.0
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 # Delay of one such buffer driving a clock gate at the slow corner, from the tree's
@@ -87,6 +92,163 @@ proc balance_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Tree buffers off their loads
+# The builder legalizes some tree buffers beside the SRAM columns, up to 70 um from the
+# loads that they drive, so their nets cross a column and the far registers get slow and
+# late edges (68 ps of slew at a sample-stream register, whose input hold then failed).
+# Each such buffer moves to the centre of its loads, with its dummy loads, unless that
+# centre lies on a macro. Parents follow their moved children in the next pass.
+set dbu [$block getDbUnitsPerMicron]
+set least_distance [expr {20 * $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - 3 * $dbu}] [expr {[$box yMin] - 3 * $dbu}] \
+      [expr {[$box xMax] + 3 * $dbu}] [expr {[$box yMax] + 3 * $dbu}]]
+  }
+}
+set recentred 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    # A buffer with one load would only move its long wire to its parent's net.
+    if {$count < 2} {
+      continue
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
+    if {$distance < $least_distance} {
+      continue
+    }
+    set blocked 0
+    foreach macro $macro_boxes {
+      lassign $macro x0 y0 x1 y1
+      if {$centre_x > $x0 && $centre_x < $x1 && $centre_y > $y0 && $centre_y < $y1} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set x [expr {$centre_x - [$box getDX] / 2}]
+    set y [expr {$centre_y - [$box getDY] / 2}]
+    foreach moving [list $inst {*}$dummies] {
+      $moving setLocation $x $y
+    }
+    utl::report [format "Clock balance: %s moved %.1f um to the centre of its %d loads" \
+      [$inst getName] [expr {$distance / double($dbu)}] $count]
+    incr moved
+  }
+  incr recentred $moved
+  if {!$moved} {
+    break
+  }
+}
+utl::report "Clock balance: $recentred tree buffer moves"
+
+# SRAM clock drivers
+# An SRAM's clock gate stands by its wrapper registers, up to 85 um from the macro's clock
+# pin, and drove it at 0.40 ns of slew at the slow corner, over Liberty's 0.32 ns. A clock
+# buffer beside the macro pin now drives it, and the gate drives only the buffer.
+set clock_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set gate_net [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block $clock_master "[$inst getName]_clock_buffer"]
+  set buffered [odb::dbNet_create $block "[$inst getName]_clock"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $buffered
+  $clock_pin disconnect
+  $clock_pin connect $buffered
+  lassign [$clock_pin getAvgXY] found x y
+  set box [$inst getBBox]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set x [expr {[$box xMin] - 3 * $dbu}]
+  } else {
+    set x [expr {[$box xMax] + $dbu}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::report "Clock balance: clock buffer beside [$inst getName]"
+}
+# Registers beside tree buffers
+# The builder leaves a few registers on a net that also drives the next level's
+# buffers, so they skip that level and clock 50 to 80 ps before their neighbours (a
+# band-sum register missed setup by 86 ps so). Each moves to the output of the nearest
+# buffer on its net.
+set regrouped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[string match BUF* [$master getName]] && ![string match clkload* [$load getName]]} {
+      lappend buffers $load
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $buffers]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set best_distance ""
+    foreach buffer $buffers {
+      set box [$buffer getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set nearest $buffer
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr regrouped
+  }
+}
+utl::report "Clock balance: $regrouped registers moved from a tree net to its nearest buffer's output"
+estimate_parasitics -placement
+
 sta::worst_slack_cmd max
 
 # Arrivals at the sinks
@@ -128,7 +290,8 @@ utl::report [format "Clock balance: %d ungated clk registers, mean arrival %.1f 
 # Moves of the gates
 set targets [dict create]
 dict for {gate arrivals} $branches {
-  dict set targets $gate [expr {[balance_mean $arrivals] - $reference}]
+  set advance [expr {[string match *read_gate* [$gate getName]] ? $read_advance_ps : 0.0}]
+  dict set targets $gate [expr {[balance_mean $arrivals] - $reference + $advance}]
 }
 dict for {gate arrival} $macro_gates {
   dict set targets $gate [expr {$arrival - $reference + $sram_advance_ps}]

@@ -247,12 +247,12 @@ foreach clock $clocks {
   set queue {}
   foreach source [$clock sources] {
     set vertex [lindex [$source vertices] 0]
-    lappend queue [list $vertex 0]
+    lappend queue [list $vertex 0 0]
     lappend tree_pins [list $source source 0]
   }
   set seen [dict create]
   while {[llength $queue]} {
-    lassign [lindex $queue 0] vertex depth
+    lassign [lindex $queue 0] vertex depth lead
     set queue [lrange $queue 1 end]
     set wires [wire_edges $vertex]
     set driver [get_full_name [$vertex pin]]
@@ -299,7 +299,7 @@ foreach clock $clocks {
         }
         foreach output [lsort -unique $outputs] {
           lappend tree_pins [list [$output pin] $kind [expr {$depth + 1}]]
-          lappend queue [list $output [expr {$depth + 1}]]
+          lappend queue [list $output [expr {$depth + 1}] [expr {$lead || $kind eq "gate" && [string match *read_gate* [get_full_name $instance]]}]]
         }
         set levels [expr {max($levels, $depth + 1)}]
         continue
@@ -315,20 +315,21 @@ foreach clock $clocks {
         incr direct
       }
       set kind [expr {$is_macro ? "macro" : "register"}]
-      lappend sinks [list $load $load_vertex $edge_name]
+      lappend sinks [list $load $load_vertex $edge_name $lead]
       lappend tree_pins [list $load $kind $depth]
     }
   }
 
   # Latency at the sinks
-  # The SRAM clocks are meant to lead the registers, so skew is taken over the
-  # registers and the macros' lead is reported beside it.
+  # The SRAM clocks and the SRAM read registers behind the read gates are meant to lead
+  # the other registers, so skew is taken over those and each lead is reported beside it.
   set latencies {}
   set register_latencies {}
   set macro_latencies {}
+  set lead_latencies {}
   set unclocked 0
   foreach sink $sinks {
-    lassign $sink pin vertex edge_name
+    lassign $sink pin vertex edge_name lead
     set time [late_latency $vertex $edge_name $clock]
     if {$time eq ""} {
       if {[incr unclocked] == 1} {
@@ -339,6 +340,8 @@ foreach clock $clocks {
       lappend latencies [expr {1e12 * $time}]
       if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
         lappend macro_latencies [expr {1e12 * $time}]
+      } elseif {$lead} {
+        lappend lead_latencies [expr {1e12 * $time}]
       } else {
         lappend register_latencies [expr {1e12 * $time}]
       }
@@ -391,12 +394,24 @@ foreach clock $clocks {
   puts [format "%-6s %6d %6d %5d %5d %5d %5d %5d %6d %8.1f %8.1f %8.1f %7.1f %7.1f" $name $count $macros \
     {*}[dict values $cells] $levels $low $mean $high $skew $worst_slew]
   puts "  worst slew at $worst_pin"
-  if {[llength $macro_latencies] && [llength $register_latencies]} {
+  if {[llength $register_latencies]} {
     set register_mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
-    puts [format "  macros: latency %.1f to %.1f ps, %.1f to %.1f ps ahead of the registers' mean (skew is over registers only)" \
-      [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies] \
-      [expr {$register_mean - [tcl::mathfunc::max {*}$macro_latencies]}] \
-      [expr {$register_mean - [tcl::mathfunc::min {*}$macro_latencies]}]]
+    foreach {label group} [list macros $macro_latencies "read registers" $lead_latencies] {
+      if {[llength $group]} {
+        puts [format "  %s: %d, latency %.1f to %.1f ps, %.1f to %.1f ps ahead of the registers' mean (skew is over the other registers)" \
+          $label [llength $group] [tcl::mathfunc::min {*}$group] [tcl::mathfunc::max {*}$group] \
+          [expr {$register_mean - [tcl::mathfunc::max {*}$group]}] \
+          [expr {$register_mean - [tcl::mathfunc::min {*}$group]}]]
+      }
+    }
+    # A planned lead must not turn into a lag behind the other registers.
+    foreach value $lead_latencies {
+      if {$value > [tcl::mathfunc::max {*}$register_latencies]} {
+        fail [format "%s: a read register's latency %.1f ps is after every other register" $name $value]
+        set verdict FAIL
+        break
+      }
+    }
   }
 
   if {$unclocked} {

@@ -117,6 +117,12 @@ layout-selftest:
 	    CLOCK_MAX_INSERTION_PS=60 CLOCK_WORK=$(LAYOUT_SELFTEST)/clock_insertion,FAIL: clk: insertion delay)
 	$(call expect_failure,clock_skew,$(MAKE) --no-print-directory clock-tree $(TINY_TREE) CLOCK_MODES=tree \
 	    CLOCK_MAX_SKEW_PS=10 CLOCK_WORK=$(LAYOUT_SELFTEST)/clock_skew,FAIL: clk: skew)
+	sed -e 's/^- gate /- read_gate /' -e 's/( gate /( read_gate /g' $(LAYOUT_CASES)/layout_clock_tree/tiny.def \
+	    > $(LAYOUT_SELFTEST)/read_gate.def
+	sed -e 's/\bgate:/read_gate:/g' $(LAYOUT_CASES)/layout_clock_tree/tiny.spef > $(LAYOUT_SELFTEST)/read_gate.spef
+	$(call expect_failure,clock_read_lag,$(MAKE) --no-print-directory clock-tree $(TINY_TREE) CLOCK_MODES=tree \
+	    LAYOUT_ODB=$(LAYOUT_SELFTEST)/read_gate.def CLOCK_SPEF=$(LAYOUT_SELFTEST)/read_gate.spef \
+	    CLOCK_WORK=$(LAYOUT_SELFTEST)/clock_read_lag,FAIL: clk: a read register's latency)
 	$(call expect_failure,clock_slew,$(MAKE) --no-print-directory clock-tree $(TINY_TREE) CLOCK_MODES=slew \
 	    CLOCK_WORK=$(LAYOUT_SELFTEST)/clock_slew,FAIL: clk: slew over the clock-path limit)
 	$(call expect_failure,clock_bare,$(MAKE) --no-print-directory clock-tree $(TINY_TREE) CLOCK_MODES=bare \
