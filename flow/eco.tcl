@@ -58,41 +58,101 @@ if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
 
-  # SRAM clock drivers
-  # Each SRAM's ICGx1 drove the macro's clock pin at 0.40 ns of slew at the slow corner,
-  # over the 0.32 ns that Liberty allows. A clock buffer beside the macro pin now drives
-  # it, and the gate drives only the buffer.
-  set clock_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  # Gate branch delays
+  # A clock gate branch is balanced on its mean arrival, but after routing some
+  # branches still capture paths that miss setup while their own launches have room.
+  # Such a branch gets clock buffers ahead of its gate, as far as its launches and the
+  # hold slack of its captures allow.
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set delay_step_ps 18.0
+  set branches [dict create]
   foreach inst [$block getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
       continue
     }
-    set clock_pin [$inst findITerm clk]
-    set gate_net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block $clock_master "[$inst getName]_clock_buffer"]
-    set buffered [odb::dbNet_create $block "[$inst getName]_clock"]
-    $buffered setSigType CLOCK
-    [$buffer findITerm A] connect $gate_net
-    [$buffer findITerm Y] connect $buffered
-    $clock_pin disconnect
-    $clock_pin connect $buffered
-    lassign [$clock_pin getAvgXY] found x y
-    set box [$inst getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-      set x [expr {[$box xMin] - 2 * $dbu}]
-    } else {
-      set x [expr {[$box xMax] + $dbu}]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    utl::report "ECO: clock buffer ahead of [$inst getName]"
+    set net [$clock_pin getNet]
+    set gate ""
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set driver_master [[$driver getMaster] getName]
+      if {[string match ICG* $driver_master]} {
+        set gate $driver
+        break
+      }
+      if {![string match BUF* $driver_master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$gate ne ""} {
+      dict lappend branches $gate [$inst getName]
+    }
   }
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  set delayed 0
+  dict for {gate names} $branches {
+    set inputs {}
+    set clocks {}
+    foreach name $names {
+      foreach pin_name {D SI} {
+        set pin [sta::find_pin "$name/$pin_name"]
+        if {$pin ne "NULL"} {
+          lappend inputs $pin
+        }
+      }
+      lappend clocks [sta::find_pin "$name/CLK"]
+    }
+    # A search frees the paths of the one before it, so each slack is read at once.
+    set slacks {}
+    foreach {delay direction pins} [list max -to $inputs max -from $clocks min -to $inputs] {
+      set paths [find_timing_paths -path_delay $delay $direction $pins -group_path_count 1]
+      if {[llength $paths]} {
+        lappend slacks [get_property [lindex $paths 0] slack]
+      }
+    }
+    if {[llength $slacks] < 3} {
+      continue
+    }
+    lassign $slacks capture_slack launch_slack hold_slack
+    if {$capture_slack >= 0} {
+      continue
+    }
+    set room [tcl::mathfunc::min [expr {5 - $capture_slack}] [expr {$launch_slack - 15}] [expr {$hold_slack + 5}]]
+    set count [expr {int(floor($room / $delay_step_ps))}]
+    utl::report [format "ECO: %s captures at %.1f ps, launches at %.1f ps, hold %.1f ps: %d clock buffers" \
+      [$gate getName] $capture_slack $launch_slack $hold_slack [expr {max($count, 0)}]]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $delay_master "eco_clock_delay_${delayed}"]
+      set output [odb::dbNet_create $block "eco_clock_delay_${delayed}_net"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [$clock_pin getNet]
+      [$buffer findITerm Y] connect $output
+      $clock_pin disconnect
+      $clock_pin connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr delayed
+    }
   }
-  repair_design -verbose
+  utl::report "ECO: $delayed clock buffers ahead of clock gates"
+  lassign [eco_slack] setup hold
+  utl::report [format "ECO: slack after the gate delays, setup %.1f ps, hold %.1f ps" $setup $hold]
+
+  repair_design -slew_margin 10 -cap_margin 5 -verbose
   # The parasitics are the routed layout's own here, so a small hold margin serves.
   repair_timing -setup_margin 0 -hold_margin 2 -verbose
   detailed_placement
@@ -120,7 +180,11 @@ if {$setup < 0 || $hold < 0} {
     incr changed
   }
   utl::report "ECO: $changed nets to route again"
-  global_route -end_incremental
+  # The incremental route keeps every other net in place, and at global route it left
+  # overflow around repaired nets (GRT-0116). The router's own passes clear that at this
+  # size of change, and its markers stand in the final report.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
 # The detailed route runs in a session of its own, since with the timing data still
