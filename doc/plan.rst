@@ -3,6 +3,13 @@ Sounding beam selector: design specification
 
 The RTL is frozen at commit 35b5336. From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+Two changes have followed. ``m_axis_tlast`` is loaded only with a beat,
+because the four-state simulation of the final netlist showed it unknown
+after reset. The 41-bit band-sum adder is split into three carry-select
+parts instead of two, because its 21-bit upper part missed setup by 96 ps
+after the clock tree of run ``route-2``. The split did not shorten the
+path, since synthesis maps the add as one carry chain through the parts
+(run ``route-3``), and the band-sum adder still misses its budget.
 
 The beam selector takes the sounding reference signal of a 6 x 10 antenna
 array one subcarrier at a time, forms 60 fixed beams with a two-dimensional
@@ -537,7 +544,8 @@ registers.
    * - datapath stages
      - about 780 ps after uncertainty and derate
      - at most about 600 ps of logic per stage unplaced; wide adds split
-       into carry-select halves
+       into carry-select parts of at most 15 bits (three parts for the
+       41-bit band sums, which synthesis still maps as 713 ps of logic)
 
 Crossings between ``clk``, ``pclk`` and ``tck`` are bounded at one core
 clock period with ``set_max_delay -ignore_clock_latency`` and carry no hold
@@ -569,8 +577,8 @@ south edge. Macros are never turned by 90 degrees, because their pins are
 M4 shapes on one vertical edge.
 
 Signals route on M1 to M7. The grid has the kit's M1 and M2 rails, straps
-on M5 to M7 and M8 and M9 straps under bumps on a 50 um checkerboard of VDD
-and VSS (5 columns by 4 rows over the block).
+on M5 to M7, and M8 and M9 covered with straps under bumps on a 50 um
+checkerboard of VDD and VSS (6 columns by 4 rows over the block).
 
 Scan chains
 -----------
@@ -610,8 +618,26 @@ measure each gate's branch against the mean arrival at the ungated
 registers: a late gate's clock input moves up the tree by the levels that
 come nearest, and an early gate gets clock buffers ahead of it.
 
+The builder legalizes some tree buffers beside the SRAM columns, up to
+70 um from the loads that they drive, so their nets crossed a column and
+the sample-stream registers at the west edge got slow, late edges (68 ps of
+slew at the typical corner in run ``route-1``). Before the balance, each
+tree buffer with at least two loads whose centre lies 20 um or more away
+moves to that centre, unless it lies on a macro, and its parent follows in
+the next pass. This took the spread of the ungated registers from 117 ps
+to 82 ps in the slow-corner estimate after the tree (run ``route-2``, one
+placement with and without the moves). The builder also leaves a few
+registers on a net that drives the next level's buffers, so they skip that
+level and clock 50 to 80 ps before their neighbours. Each of them moves to
+the output of the nearest buffer on its net.
+
 Each SRAM has a clock gate of its own, which is aimed 80 ps ahead of that
-mean at the slow corner. The macro inputs need about 50 ps of hold at every
+mean at the slow corner. The gate stands by the wrapper registers, up to
+85 um from the macro's clock pin, so a ``BUFx6f`` beside the pin drives the
+pin and the gate drives only the buffer. The SRAM read registers' gates are
+aimed 60 ps ahead of the mean as well: the macro output reaches them with
+more than 600 ps to spare, while their paths into the averager's decode
+missed by 56 ps when they were clocked at the mean. The macro inputs need about 50 ps of hold at every
 corner, which the advance provides without buffers on the 2,000 or so macro
 input pins, and it costs the write paths 80 ps of the 888.9 ps period and
 gives the read paths the same. The post-tree timing report gives the hold
@@ -619,7 +645,9 @@ slack at each macro's inputs at the fast corner.
 
 The tree's targets at every corner and mode are an insertion delay of at
 most 600 ps and a skew of at most 100 ps (about 11% of the period) over the
-registers, the SRAMs' lead aside. ``make clock-tree`` measures both on the
+registers, the planned lead of the SRAMs and of the read registers aside.
+Each lead is reported beside the skew, and a read register that ends up
+later than every other register fails the check. ``make clock-tree`` measures both on the
 routed layout with extracted parasitics.
 
 ``pclk`` and ``tck`` have small trees of their own. Their registers talk to
@@ -629,12 +657,24 @@ Power grid and drop
 -------------------
 
 Bumps stand on a 50 um checkerboard of VDD and VSS, centred on the core,
-five columns by four rows. Each bump column has a VDD and a VSS strap on M9
-under it, and each bump row the same on M8, 1.6 um wide. M7 straps run every
+in as many columns and rows as keep each 16 um pad over the core: six
+columns by four rows, 24 bumps, so each bump of a rail serves 4,870 um2 of
+the die. M8 and M9 carry no signals, so both are covered
+with straps 1.6 um wide that alternate between VSS and VDD every 3.125 um,
+eight pairs to a bump pitch, and each rail has a strap every 6.25 um. A VDD
+strap runs 0.8 um east of each bump column. The first grid had only one
+strap of each rail under each bump column and row, and only five bump
+columns, which left 41 um at the west and east edges. Each rail's M8 and M9
+then had a sheet resistance of about 12.5 ohms a square (0.4 ohm a square
+over 1.6 um of every 50 um), and the drop at the workload came to 6.1%,
+against the 2.4% allowed, worst in the column module at the west edge. The
+dense straps bring the sheet resistance to about 1.6 ohms a square, and the
+sixth column puts a bump column 16 um from each edge. M7 straps run every
 10.8 um, M6 and M5 every 5.4 um, and the kit's M1 and M2 rails carry the
 cells. The SRAMs' M4 supply pins are joined by the M5 straps that pass over
-them. For the drop analysis each bump feeds its M9 strap at five points over
-16 um, the width of its pad.
+them. For the drop analysis each bump's 16 um pad feeds every M9 strap of
+its rail that lies wholly under it (three of VDD or two of VSS), at five
+points along each.
 
 The specification estimates 2.5 mW for each row SRAM and 3 mW for each
 average SRAM, since the SRAM views carry no such figure. The power analysis

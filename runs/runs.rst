@@ -93,3 +93,21 @@ the router's markers.
      - 0
      - 0
      - 56,385
+   * - `route-2 <route-2.rst>`_
+     - d49c24a
+     - global route (grid and clock-tree trials; stopped)
+     - -123.7 (at global route)
+     -
+     -
+     - 0
+     -
+     - 56,385
+   * - `route-3 <route-3.rst>`_
+     - dff0ca3
+     - detailed route, ECO, fill, GDS (sign-off ``pass2``)
+     - -71.0
+     - -1,007
+     - -2.4
+     - 0
+     - 0
+     - 56,385

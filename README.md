@@ -11,52 +11,51 @@ one flat block, `beam_selector`, in ASAP7 at 1.125 GHz.
 
 ![Routed block: the six row SRAMs in two columns and the three average SRAMs in the east, M8 and M9 left out](runs/img/routed.png)
 
-The routed block of run `route-1` (`scripts/layout_picture.py` on its GDS,
-without the M8 and M9 bump straps): the two columns of row SRAMs with the
-spine of crossbar, lanes and band sums between them, the column module to the
+The routed block of run `route-3` (`scripts/layout_picture.py` on its GDS,
+without the M8 and M9 straps): the two columns of row SRAMs with the spine
+of crossbar, lanes and band sums between them, the column module to the
 west and the averager's three SRAMs to the east.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 35b5336 (see
-RTL freeze below). Run `route-1` took the frozen RTL through scan stitching,
-the clock tree, routing, fill and GDS. Its ECO stage ran out of the machine's
-memory in its detailed route, so the sign-off run `pass1` judged the routed
-database before the ECO. `pass1` ends in SIGNOFF FAIL with 24 checks passed
-(lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, power, drc, lvs,
-corners, parasitics, sdc, constrained, exceptions, goals) and four failed:
-slack, electrical, clocks and ir. Every failing check stands in
-`signoff/pending` with its figure, as do the project's own checks that
-fail. The figures below come from
-`route-1` and `pass1` on this commit's constraints and sign-off
-configuration, unless a row names another run.
+The design is **not signed off**. Run `route-3` took the RTL of commit
+dff0ca3 through scan stitching, the clock tree, routing, the ECO on
+extracted parasitics, fill and GDS, and the sign-off run `pass2` judged
+it: SIGNOFF FAIL. 24 checks pass (lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, power, drc, lvs, corners, parasitics, sdc, constrained,
+exceptions, goals). `ir` and `clocks` passed every item of their own and
+failed only on the pending rows left from `pass1`, which are removed with
+this record. Two stay open, slack and electrical, each in
+`signoff/pending` with its figure. Each of the project's own checks passes. The figures below come
+from `route-3` (the RTL of dff0ca3 and the flow scripts of 54138ee) and
+`pass2` unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,758 cycles | `pass1` (bench on RTL) |
-| testbench on RTL | 12 runs pass | 12 of 12 | `pass1` |
-| coverage, lines / branches | 90% / 90% | 99.26% / 96.43% | `pass1` |
-| mutants, all / control | 26 of 30 / 14 of 20 | 28 / 17 | `pass1` |
-| setup, `func` slow corner, routed | not negative | -8.0 ps on 6 endpoints (TNS -11.6 ps) | `pass1` |
-| hold, routed, every mode and corner | not negative | -45.7 ps (`func` slow), 457 endpoints at the fast corner | `pass1` |
-| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 504 ps / 104.2 ps | `make clock-tree` on `route-1` |
-| clock tree, fast corner | at most 600 ps / 100 ps | 331 ps / 85.2 ps; SRAM clocks 56 to 93 ps ahead | `make clock-tree` on `route-1` |
-| static IR drop at the workload | at most 2.4% per rail | 6.08% VDD, 5.63% VSS | `pass1` |
-| power at the workload, typical corner | (reported) | 102.4 mW, of which SRAMs 24.0 mW (estimate) and clock 25.9 mW | `pass1` |
-| clock-pin slew at the typical corner | at most 60 ps | 68.1 ps at 1 of 20,092 pins | `pass1` |
-| slew, capacitance, fanout | Liberty's limits | 60 pins over 0.32 ns at the slow corner (SRAM clock gates 0.40 ns) | `pass1` |
-| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass | `pass1` |
-| detailed-route violations | 0 | 0 | `route-1` |
-| global-route overflow | 0 | 0 | `route-1` |
-| scan chains | 16, within 2% | 16 of 1,250 or 1,251 flops (0.08%), 1 lockup latch | `make chain-balance` on `route-1` |
-| scan shift through every chain, final netlist | pass | pass, 16 chains at their ScanDEF lengths | `make netlist-scan` on `route-1` |
-| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs | `make netlist-bist` on `route-1` |
-| no control output unknown after reset | pass | fails: `m_axis_tlast` unknown until the first report | `make netlist-xprop` on `route-1` |
-| SLVT share | at most 25% | 7.14% of 120,240 cells | `make slvt-share` on `route-1` |
-| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,180 synthesized, 120,240 placed | `route-1` |
-| starting utilization | 53% | 52.87% (56.19% routed) | `make utilization` on `route-1` |
-| die outline | 1.4:1 | 286.146 x 204.39 um, 58,485 um2 | `route-1` |
+| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,758 cycles | `pass2` (bench on RTL) |
+| testbench on RTL | 12 runs pass | 12 of 12 | `pass2` |
+| coverage, lines / branches | 90% / 90% | 99.26% / 96.45% | `pass2` |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 / 17 | `pass2` |
+| setup, slow corner, routed | not negative | -71.0 ps on 40 endpoints in `func`, `capture` and `bist` (TNS -1,007 ps), the band-sum adder; `shift` +578 ps | `pass2` |
+| hold, routed, every mode and corner | not negative | -2.4 ps on 13 endpoints at the fast corner; +6.1 ps slow | `pass2` |
+| slew, capacitance, fanout | Liberty's limits | 6 pins over 0.32 ns at the slow corner, all on the `test_mode` net (0.464 ns) | `pass2` |
+| clock-pin slew at the typical corner | at most 60 ps | 29.9 ps | `pass2` |
+| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 494.5 ps / 77.0 ps; SRAM clocks 25 to 57 ps and read registers 31 to 66 ps ahead | `make clock-tree` on `route-3` |
+| clock tree, fast corner | at most 600 ps / 100 ps | 304.3 ps / 59.6 ps | `make clock-tree` on `route-3` |
+| static IR drop at the workload | at most 2.4% per rail | 1.53% VDD, 1.45% VSS | `pass2` |
+| power at the workload, typical corner | (reported) | 102.2 mW, of which SRAMs 24.0 mW (estimate) and clock 26.1 mW | `pass2` |
+| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass | `pass2` |
+| detailed-route violations | 0 | 0 (flow route and ECO route) | `route-3` |
+| global-route overflow | 0 | 0 | `route-3` |
+| scan chains | 16, within 2% | 16 of 1,250 or 1,251 flops (0.08%), 1 lockup latch | `make chain-balance` on `route-3` |
+| scan shift through every chain, final netlist | pass | pass, 16 chains at their ScanDEF lengths | `make netlist-scan` on `route-3` |
+| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs | `make netlist-bist` on `route-3` |
+| no control output unknown after reset | pass | pass | `make netlist-xprop` on `route-3` |
+| SLVT share | at most 25% | 6.19% of 122,197 cells | `make slvt-share` on `route-3` |
+| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,013 synthesized, 122,197 placed | `route-3` |
+| starting utilization | 53% | 52.82% (53.21% with taps), 56.85% routed | `make utilization` on `route-3` |
+| die outline | 1.4:1 | 286.146 x 204.39 um, 58,485 um2 | `route-3` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
@@ -66,10 +65,12 @@ estimate of 50,000, but the symbol then takes 32,892 cycles against the
 
 The RTL is frozen at commit 35b5336. From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
-The first such change is due: the four-state simulation of the final netlist
-shows `m_axis_tlast` unknown after reset, because the output register loads
-`beat_last` in every idle cycle and `beat_last` compares against a top-k
-register that has no reset.
+Two changes have followed, each with its reason in its commit:
+`m_axis_tlast` is loaded only with a beat (d49c24a), since the four-state
+simulation of the final netlist showed it unknown after reset, and the
+41-bit band-sum adder is split into three carry-select parts (dff0ca3),
+since it missed setup after the clock tree of run `route-2`. The split did
+not shorten that path (see below).
 
 ## What is closed and what is open
 
@@ -77,25 +78,24 @@ Closed: the specification, interface specification and review table; the
 reference model and its vectors; the RTL and its testbench; coverage and
 mutants; constraints for the four modes and the flow's own set; the flow
 from synthesis through placement, scan stitching (16 chains, ScanDEF in
-`runs/scan_chains.def`), the clock tree with its gate balance and SRAM
-clock lead, global and detailed routing, fill and GDS; the project's own
-checks (`make netlist-*`, `make chain-balance slvt-share utilization
+`runs/scan_chains.def`), the clock tree with its gate balance, buffer
+moves, SRAM clock buffers and read-register lead, global and detailed
+routing, the ECO on extracted parasitics (setup, hold and slew repair,
+then a route of the whole design), fill and GDS; the power grid, with M8
+and M9 covered in straps under six bump columns; the project's own checks
+(`make netlist-*`, `make chain-balance slvt-share utilization
 clock-tree`), each seen to fail on its bad input (`make netlist-selftest`,
 `make layout-selftest`).
 
 Open, each in `signoff/pending` with its figure:
 
-- the ECO stage: its detailed route outgrew the machine's 47 GB with the
-  timing data loaded; it now routes in a session of its own, which has not
-  run yet;
-- setup and hold misses of the routed database before the ECO, and the
-  slew of the SRAM clock gates (0.40 ns at the slow corner) that the ECO
-  buffers;
-- static IR drop, 6.1% against 2.4%: the grid needs more M8 and M9 between
-  the bump columns;
-- register skew 104.2 ps at the slow corner against the tree's 100 ps,
-  and a clock-pin slew of 68.1 ps at one pin at the typical corner;
-- `m_axis_tlast` unknown after reset (an RTL change after the freeze);
+- setup on the 41-bit band-sum adder, -71.0 ps at the slow corner: its
+  carry-select parts are mapped as one carry chain by synthesis (run
+  `route-3`), and the next step is a mapping that keeps them apart;
+- hold of -2.4 ps on 13 scan inputs at the fast corner, left by the ECO's
+  whole-design route after its repair;
+- slew on the `test_mode` net (0.464 ns against 0.32 ns), which the flow
+  holds constant and so never buffers;
 - the instance count against the 50,000 estimate.
 
 ## Layout of the repository
