@@ -3,13 +3,17 @@ Sounding beam selector: design specification
 
 The RTL is frozen at commit 35b5336. From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
-Two changes have followed. ``m_axis_tlast`` is loaded only with a beat,
+Three changes have followed. ``m_axis_tlast`` is loaded only with a beat,
 because the four-state simulation of the final netlist showed it unknown
-after reset. The 41-bit band-sum adder is split into three carry-select
+after reset. The 41-bit band-sum adder was split into three carry-select
 parts instead of two, because its 21-bit upper part missed setup by 96 ps
-after the clock tree of run ``route-2``. The split did not shorten the
+after the clock tree of run ``route-2``; the split did not shorten the
 path, since synthesis maps the add as one carry chain through the parts
-(run ``route-3``), and the band-sum adder still misses its budget.
+(run ``route-3``, setup -71.0 ps at sign-off). The band-sum add is now split
+across two cycles instead: the ring tail keeps the low part's carry, which
+is added into the upper part on the way to the next ring position, and the
+hand-over register takes the finished sums from the ring one cycle after the
+band's last step (see Accumulators and hand-over).
 
 The beam selector takes the sounding reference signal of a 6 x 10 antenna
 array one subcarrier at a time, forms 60 fixed beams with a two-dimensional
@@ -388,7 +392,22 @@ For each snapshot, on its tag:
 If the snapshot has end of band, the finished sums go into the hand-over
 register with the UE and the band's configuration, and the band closes. The
 next snapshot loads rather than adds, so the hand-over never stalls the
-lanes. The hand-over register is ``free``, ``reserved`` by the crossbar, or
+lanes.
+
+Each lane keeps its sums in a ring of ``S`` positions of six sums (one
+column group each). At every lane step the head group is added to the
+lane's six powers and re-enters at the tail. The add is split at bit 21:
+bits 20:0 of the sum and the power, and bits 40:21 of the sum with the
+power's bits 29:21, are added side by side, and the carry out of the low
+part is held beside the tail and added into bits 40:21 as the group moves
+to the next position. So no carry runs through more than 21 bits in one
+cycle, and a group is whole again long before it returns to the head
+(``S`` is at least 5). The UE, weight and depth of a closing band are taken
+with its last step, and its 60 sums, each made whole, are copied from the
+ring in the next cycle, when every group stands at its own position; the
+register is full from the cycle after that. The copy reads the ring's
+registers, so a snapshot that starts in that cycle does not disturb it. The
+hand-over register is ``free``, ``reserved`` by the crossbar, or
 ``full`` until the averager releases it. Hand-over sum of beam ``b`` is at
 bits ``41b+40:41b``.
 
@@ -544,8 +563,9 @@ registers.
    * - datapath stages
      - about 780 ps after uncertainty and derate
      - at most about 600 ps of logic per stage unplaced; wide adds split
-       into carry-select parts of at most 15 bits (three parts for the
-       41-bit band sums, which synthesis still maps as 713 ps of logic)
+       into carry-select parts of at most 15 bits, and the 41-bit band
+       sums split across two cycles at bit 21 (as one cycle, synthesis
+       mapped them as 713 ps of logic)
 
 Crossings between ``clk``, ``pclk`` and ``tck`` are bounded at one core
 clock period with ``set_max_delay -ignore_clock_latency`` and carry no hold

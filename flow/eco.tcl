@@ -153,8 +153,11 @@ if {$setup < 0 || $hold < 0} {
   utl::report [format "ECO: slack after the gate delays, setup %.1f ps, hold %.1f ps" $setup $hold]
 
   repair_design -slew_margin 10 -cap_margin 5 -verbose
-  # The parasitics are the routed layout's own here, so a small hold margin serves.
-  repair_timing -setup_margin 0 -hold_margin 2 -verbose
+  # The parasitics are the routed layout's own here, but the ECO route then routes the
+  # whole design again from its guides: with a 2 ps margin, sign-off pass2 of run
+  # route-3 found 4.4 ps less hold than this estimate (-2.4 ps at the fast corner, on
+  # scan inputs of ring registers), so the margin is 8 ps.
+  repair_timing -setup_margin 0 -hold_margin 8 -verbose
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

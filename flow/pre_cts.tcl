@@ -1,6 +1,7 @@
-# Scan chains, then the clock tree's wire model
+# Scan chains and port buffers, then the clock tree's wire model
 
 source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
 

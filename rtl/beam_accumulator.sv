@@ -2,8 +2,13 @@
 // Each lane owns a ring of STEPS column groups of six sums. The group at the head is
 // summed with the lane's six powers and re-enters at the tail, so after the STEPS
 // steps of a snapshot the ring is back in place and each adder only sees its own ring.
-// At the last step of an end-of-band snapshot the finished sums are copied into the
-// hand-over register, which the averager releases.
+// The add at the tail is split at bit LOW_WIDTH: the low part and the upper part are
+// added side by side, and the low part's carry is kept beside the tail and added into
+// the upper part on the way to the next position. No carry therefore runs through all
+// 41 bits in one cycle, and a group is whole again before it reaches the head.
+// In the cycle after the last step of an end-of-band snapshot the finished sums, each
+// in full, are copied from the ring into the hand-over register, which the averager
+// releases.
 module beam_accumulator #(
   parameter int LANES = 2
 ) (
@@ -26,6 +31,10 @@ module beam_accumulator #(
 );
   localparam int STEPS = 10 / LANES;
   localparam int SUM_WIDTH = 41;
+  // Bits added in full at the ring tail; the 30-bit power's upper 9 bits go into the
+  // upper part's own add.
+  localparam int LOW_WIDTH = 21;
+  localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
   localparam int BAND_LIMIT = 3276;
 
   typedef enum logic [1:0] {
@@ -97,36 +106,36 @@ module beam_accumulator #(
     end
   end
 
+  // The tail's carry is taken up on the way to the next position, so a ring needs two.
+  if (STEPS < 2) begin : g_steps_check
+    $error("beam_accumulator needs at least two ring positions (LANES of 5 or less)");
+  end
+
   // Sum rings
   logic [SUM_WIDTH-1:0] ring_head [LANES][6];
-  logic [SUM_WIDTH-1:0] sum_next [LANES][6];
+  logic [SUM_WIDTH-1:0] tail_next [LANES][6];
+  logic [5:0]           tail_carry_next [LANES];
   logic [SUM_WIDTH-1:0] handover_next [60];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    // The load choice follows the adder, so the UE compare runs beside it.
+    // The load choice follows the adds, so the UE compare runs beside them.
     for (genvar row = 0; row < 6; row++) begin : g_adder
-      logic [29:0]          row_power;
-      logic [SUM_WIDTH-1:0] added;
+      logic [29:0]           row_power;
+      logic [LOW_WIDTH:0]    low_added;
+      logic [HIGH_WIDTH-1:0] high_added;
       assign row_power = power[180*lane+30*row +: 30];
-      carry_select_adder #(.WIDTH(SUM_WIDTH), .LOW(14), .MIDDLE(14)) adder (
-        .a(ring_head[lane][row]),
-        .b(SUM_WIDTH'(row_power)),
-        .carry_in(1'b0),
-        .sum(added)
-      );
-      assign sum_next[lane][row] = load ? SUM_WIDTH'(row_power) : added;
+      assign low_added = {1'b0, ring_head[lane][row][LOW_WIDTH-1:0]} + {1'b0, row_power[LOW_WIDTH-1:0]};
+      assign high_added = ring_head[lane][row][SUM_WIDTH-1:LOW_WIDTH] + HIGH_WIDTH'(row_power[29:LOW_WIDTH]);
+      assign tail_next[lane][row] = load ? SUM_WIDTH'(row_power) : {high_added, low_added[LOW_WIDTH-1:0]};
+      assign tail_carry_next[lane][row] = !load && low_added[LOW_WIDTH];
     end
 
     for (genvar position = 0; position < STEPS; position++) begin : g_position
       logic [SUM_WIDTH-1:0] sum_q [6];
       logic [SUM_WIDTH-1:0] sum_d [6];
+      // the group's sums in full
+      logic [SUM_WIDTH-1:0] whole [6];
       logic                 position_clk;
-
-      if (position == STEPS - 1) begin : g_tail
-        assign sum_d = sum_next[lane];
-      end else begin : g_body
-        assign sum_d = g_position[position+1].sum_q;
-      end
 
       clock_gate ring_gate (
         .clk_in      (clk),
@@ -139,10 +148,29 @@ module beam_accumulator #(
         sum_q <= sum_d;
       end
 
-      // Before step t, position p holds column group (p + t) mod STEPS. At the last
-      // step the input of position p is group p, so the capture is fixed wiring.
+      if (position == STEPS - 1) begin : g_tail
+        // sum_q holds the upper part without the low part's carry
+        logic [5:0] carry_q;
+
+        assign sum_d = tail_next[lane];
+
+        always_ff @(posedge position_clk) begin
+          carry_q <= tail_carry_next[lane];
+        end
+
+        for (genvar row = 0; row < 6; row++) begin : g_whole
+          assign whole[row] = {sum_q[row][SUM_WIDTH-1:LOW_WIDTH] + HIGH_WIDTH'(carry_q[row]),
+                               sum_q[row][LOW_WIDTH-1:0]};
+        end
+      end else begin : g_body
+        assign sum_d = g_position[position+1].whole;
+        assign whole = sum_q;
+      end
+
+      // Before step t, position p holds column group (p + t) mod STEPS, so after the
+      // last step it holds group p and the capture is fixed wiring.
       for (genvar row = 0; row < 6; row++) begin : g_capture
-        assign handover_next[10*row+lane+LANES*position] = sum_d[row];
+        assign handover_next[10*row+lane+LANES*position] = whole[row];
       end
     end
 
@@ -150,9 +178,33 @@ module beam_accumulator #(
   end
 
   // Hand-over register
+  // The tag is taken with the last step, the sums from the ring in the next cycle.
+  logic       capture_q;
+  logic       tag_clk;
   logic [5:0] handover_ue_q;
   logic [3:0] handover_weight_q;
   logic [2:0] handover_depth_m1_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_q <= 1'b0;
+    end else begin
+      capture_q <= close_band;
+    end
+  end
+
+  clock_gate tag_gate (
+    .clk_in      (clk),
+    .enable      (close_band),
+    .test_enable (test_enable),
+    .clk_out     (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    handover_ue_q <= side_ue;
+    handover_weight_q <= side_weight;
+    handover_depth_m1_q <= side_depth_m1;
+  end
 
   for (genvar row = 0; row < 6; row++) begin : g_handover
     logic [SUM_WIDTH-1:0] sums_q [10];
@@ -160,7 +212,7 @@ module beam_accumulator #(
 
     clock_gate handover_gate (
       .clk_in      (clk),
-      .enable      (close_band),
+      .enable      (capture_q),
       .test_enable (test_enable),
       .clk_out     (row_clk)
     );
@@ -172,14 +224,6 @@ module beam_accumulator #(
     for (genvar column = 0; column < 10; column++) begin : g_sum_out
       assign handover_sum[SUM_WIDTH*(10*row+column) +: SUM_WIDTH] = sums_q[column];
     end
-
-    if (row == 0) begin : g_tag
-      always_ff @(posedge row_clk) begin
-        handover_ue_q <= side_ue;
-        handover_weight_q <= side_weight;
-        handover_depth_m1_q <= side_depth_m1;
-      end
-    end
   end
 
   // Hand-over state
@@ -188,7 +232,7 @@ module beam_accumulator #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       handover_state_q <= HANDOVER_FREE;
-    end else if (close_band) begin
+    end else if (capture_q) begin
       handover_state_q <= HANDOVER_FULL;
     end else if (handover_state_q == HANDOVER_FREE && handover_reserve) begin
       handover_state_q <= HANDOVER_RESERVED;
@@ -204,5 +248,5 @@ module beam_accumulator #(
   assign handover_weight = handover_weight_q;
   assign handover_depth_m1 = handover_depth_m1_q;
   assign band_discard = band_discard_q;
-  assign idle = handover_free && !in_snapshot_q && !power_valid;
+  assign idle = handover_free && !in_snapshot_q && !power_valid && !capture_q;
 endmodule

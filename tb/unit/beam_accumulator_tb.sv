@@ -111,6 +111,7 @@ module beam_accumulator_tb;
   int              discards_seen;
   logic            expect_discard;
   logic            in_snapshot;
+  logic            capture_pending;
   logic            done;
   logic [1815:0]   word;
 
@@ -180,7 +181,7 @@ module beam_accumulator_tb;
     if (band_discard !== expect_discard) fail($sformatf("band_discard %b, expected %b", band_discard, expect_discard));
     if (handover_free !== (state == FREE)) fail($sformatf("handover_free %b in state %s", handover_free, state.name()));
     if (handover_valid !== (state == FULL)) fail($sformatf("handover_valid %b in state %s", handover_valid, state.name()));
-    if (idle !== (state == FREE && !in_snapshot && !power_valid)) fail($sformatf("idle %b", idle));
+    if (idle !== (state == FREE && !in_snapshot && !power_valid && !capture_pending)) fail($sformatf("idle %b", idle));
     if (state == FULL) begin
       expected = handover_mem[handover_index];
       if (handover_sum !== expected[2459:0]) begin
@@ -204,9 +205,12 @@ module beam_accumulator_tb;
     expect_discard = power_valid && power_side[19] && power_discard;
     if (expect_discard) discards_seen++;
     if (power_valid) in_snapshot = !power_side[18];
+    // The hand-over register is full from the second cycle after the last step.
     if (close) begin
       if (state != RESERVED) fail("end of band without reservation");
       if (handover_index >= handover_count) fail("more hand-overs than expected");
+    end
+    if (capture_pending) begin
       state = FULL;
       release_wait = $urandom_range(12);
     end else if (state == FREE && handover_reserve) begin
@@ -215,6 +219,7 @@ module beam_accumulator_tb;
       state = FREE;
       handover_index++;
     end
+    capture_pending = close;
   endtask
 
   initial begin
@@ -228,6 +233,7 @@ module beam_accumulator_tb;
     discards_seen = 0;
     expect_discard = 1'b0;
     in_snapshot = 1'b0;
+    capture_pending = 1'b0;
     state = FREE;
     done = 1'b0;
     issue_valid = 1'b0;

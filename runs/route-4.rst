@@ -1,0 +1,93 @@
+route-4: the band-sum add across two cycles, from synthesis to GDS
+==================================================================
+
+The fourth run takes the RTL in which the 41-bit band-sum add is split
+across two cycles (the ring tail keeps the low part's carry, and the
+hand-over register copies the finished sums from the ring one cycle after
+a band's last step) through every stage in ``build/flow`` (``make final``),
+with the flow of ``route-3`` and three changes: a chain of four BUFx4f
+buffers from the ``test_mode`` pin to its loads (``flow/port_buffers.tcl``,
+in the clock-tree hook), and an ECO hold margin of 8 ps in place of 2.
+
+Why the add was split
+---------------------
+
+Sign-off pass2 of ``route-3`` failed setup by 71.0 ps at the slow corner on
+40 endpoints, all on the band-sum add from the squarers' ``total``
+registers and the ring head into the ring tail and the hand-over register.
+Synthesis mapped the 41-bit add, written as three carry-select parts, as
+one chain of 18 to 20 cells (712.8 ps with no wires), and a Kogge-Stone
+version as another (742.8 ps). The ring gives the room: a group leaves the
+tail and returns to the head only after four more steps, so the tail now
+adds bits 20:0 and bits 40:21 side by side and keeps the low part's carry,
+which is added into bits 40:21 as the group moves on. The hand-over copy
+can no longer take the tail's input at the last step, so it takes every
+position's registers one cycle later, each group made whole.
+
+What it cost: 12 carry flip-flops and a 20-bit increment per lane and row,
+one clock gate for the band's tag, and one cycle of report latency. The
+sustained 273-PRB symbol now takes 19,759 cycles from first beat to last
+report (19,758 before; the limit is 20,000), the bench's 17 items, coverage
+and mutants pass as before (``make function``: mutants 29 of 30 and 17 of
+20, the same four survivors), and the accumulator's unit bench, whose cycle
+model now fills the hand-over register one cycle later, passes for both
+``LANES`` values (``make -f tb/unit/back.mk beam_accumulator_lanes2
+beam_accumulator_lanes1``).
+
+Placement
+---------
+
+``make mode-timing`` on ``3_place.odb`` (slow corner, ideal clocks,
+placement parasitics, scan flops and clock gates in, 5% derate and 27 ps
+uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - WNS (ps)
+     - TNS (ps)
+     - worst endpoint
+   * - ``func``
+     - +1.3
+     - 0.0
+     - ``s_axis_tready`` (port budget)
+   * - ``shift``
+     - +570.8
+     - 0.0
+     - ``apb_prdata[27]``
+   * - ``capture``
+     - +1.3
+     - 0.0
+     - ``s_axis_tready``
+   * - ``bist``
+     - +1.3
+     - 0.0
+     - ``s_axis_tready``
+
+The worst hold slack is +12.0 ps in every mode. The worst register-to-
+register path in ``func`` has +68.2 ps (into ``ingest.framing_error``). The
+ring tail's sums have +99.0 ps and its carries +111.0 ps, where ``route-3``'s
+placement read -104.3 ps on the same registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - synthesized cells, ``LANES = 2``
+     - 106,027
+     - synthesis report
+   * - placed standard cells
+     - 111,627 with taps; 104,153 without taps, fill and macros
+     - ``make mode-timing``, ``make slvt-share``
+   * - utilization
+     - 53.0% (29,896 um2 of cells, taps and macros in 56,385 um2 of core)
+     - ``make check-floorplan``
+   * - SLVT share
+     - 14.60% of 104,153 cells (at most 25%)
+     - ``make slvt-share`` on ``3_place.odb``
+   * - scan flops
+     - 20,028, with 76 asynchronous-reset flops off the chains
+     - ``make check-floorplan``

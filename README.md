@@ -65,12 +65,14 @@ estimate of 50,000, but the symbol then takes 32,892 cycles against the
 
 The RTL is frozen at commit 35b5336. From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
-Two changes have followed, each with its reason in its commit:
+Three changes have followed, each with its reason in its commit:
 `m_axis_tlast` is loaded only with a beat (d49c24a), since the four-state
-simulation of the final netlist showed it unknown after reset, and the
-41-bit band-sum adder is split into three carry-select parts (dff0ca3),
-since it missed setup after the clock tree of run `route-2`. The split did
-not shorten that path (see below).
+simulation of the final netlist showed it unknown after reset; the 41-bit
+band-sum adder was split into three carry-select parts (dff0ca3), since it
+missed setup after the clock tree of run `route-2`, which did not shorten
+the path; and the band-sum add is now split across two cycles, the ring
+tail keeping the low part's carry, since sign-off pass2 of `route-3` failed
+setup on it by 71.0 ps (see `runs/route-4.rst`).
 
 ## What is closed and what is open
 
