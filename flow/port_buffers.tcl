@@ -6,11 +6,12 @@
 # against Liberty's 0.32 ns). Here each such port gets a chain of buffers from its pin
 # towards the centre of its loads, at most port_buffer_step_um apart, and the last
 # buffer drives the loads. Sourced from the clock-tree hook, ahead of its detailed
-# placement, which legalizes the new cells.
+# placement, which legalizes the new cells. The flow sources hooks inside a procedure,
+# so the settings are global.
 
-set port_buffer_ports {test_mode}
-set port_buffer_cell BUFx4f_ASAP7_75t_R
-set port_buffer_step_um 60.0
+set ::port_buffer_ports {test_mode}
+set ::port_buffer_cell BUFx4f_ASAP7_75t_R
+set ::port_buffer_step_um 60.0
 
 proc port_buffer_chain {port_name} {
   set block [ord::get_db_block]
@@ -84,6 +85,6 @@ proc port_buffer_chain {port_name} {
     $port_name [llength $loads] $length $count]
 }
 
-foreach port_name $port_buffer_ports {
+foreach port_name $::port_buffer_ports {
   port_buffer_chain $port_name
 }

@@ -22,5 +22,10 @@ foreach inst [$block getInsts] {
 }
 
 repair_timing_helper
+# The repair makes one pass over the hold misses, and a miss that needs several buffers
+# keeps some of its miss. In run route-4 that pass left -91.7 ps and 33 ns of hold TNS
+# over 11,038 endpoints, and a second pass on its database brought the worst to -16.6 ps
+# with 1,341 more buffers.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
