@@ -7,7 +7,8 @@ hand-over register copies the finished sums from the ring one cycle after
 a band's last step) through every stage in ``build/flow`` (``make final``),
 with the flow of ``route-3`` and three changes: a chain of four BUFx4f
 buffers from the ``test_mode`` pin to its loads (``flow/port_buffers.tcl``,
-in the clock-tree hook), and an ECO hold margin of 8 ps in place of 2.
+in the clock-tree hook), a second hold pass at the tree stage, and an ECO
+hold margin of 8 ps in place of 2.
 
 Why the add was split
 ---------------------
@@ -91,3 +92,32 @@ placement read -104.3 ps on the same registers.
    * - scan flops
      - 20,028, with 76 asynchronous-reset flops off the chains
      - ``make check-floorplan``
+
+Clock tree
+----------
+
+The first try stopped in the clock-tree hook: the port-buffer script is
+sourced inside a procedure and did not see its own settings. With that
+mended, the stage built the tree and the gate balance (56 tree buffers
+moved onto their loads, 9 SRAM clock buffers, 8 registers taken off upper
+tree nets, 74 delay buffers ahead of early gates; ungated registers at
+518.6 to 582.3 ps, slow corner, placement parasitics, worst gated branch
+-66.6 ps) and put the four ``test_mode`` buffers at 56 to 225 um from the
+pin.
+
+Its one hold pass (10,972 buffers) left -91.7 ps and 33.1 ns of hold TNS
+over the 11,038 endpoints that had missed, at scan inputs behind the SRAM
+read registers, which the tree clocks early on purpose, and at input-port
+registers. The hook now runs a second pass, which added 6,309 buffers and
+left -5.4 ps (TNS -58 ps) at ``ingest.pin_data_q``. Setup after the tree:
+-33.2 ps, on the top-k lists behind their clock gates.
+
+Global route
+------------
+
+The repair at global route (slew and load margins, then setup) started
+from -69.5 ps on 639 endpoints (the top-k lists and ``ingest.row_data``)
+and ended at +0.1 ps (63 buffers, 137 cells resized). After the whole
+reroute: no overflow (15.66% of the tracks), setup -1.4 ps and hold
+-25.5 ps on global-route parasitics, against -67.1 ps setup in
+``route-3``.
