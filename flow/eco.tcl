@@ -158,6 +158,14 @@ if {$setup < 0 || $hold < 0} {
   # route-3 found 4.4 ps less hold than this estimate (-2.4 ps at the fast corner, on
   # scan inputs of ring registers), so the margin is 8 ps.
   repair_timing -setup_margin 0 -hold_margin 8 -verbose
+  # One hold pass leaves part of each miss that needs several buffers: in run route-4
+  # this pass ended at +2.2 ps against its 8 ps margin (RSZ-0064), as the tree stage's
+  # first pass had ended at -91.7 ps before its second. So hold gets a second pass, and
+  # the endpoints still under the margin are reported by name.
+  repair_timing -hold -hold_margin 8 -verbose
+  report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -format end -slack_max 8
+  report_checks -path_delay min -corner fast -group_path_count 1
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
