@@ -8,7 +8,17 @@ a band's last step) through every stage in ``build/flow`` (``make final``),
 with the flow of ``route-3`` and three changes: a chain of four BUFx4f
 buffers from the ``test_mode`` pin to its loads (``flow/port_buffers.tcl``,
 in the clock-tree hook), a second hold pass at the tree stage, and an ECO
-hold margin of 8 ps in place of 2.
+hold margin of 8 ps in place of 2, with a second hold pass in the ECO as
+well (added after the first try, below).
+
+The first try stopped in the ECO's route, when its machine was replaced
+and the build folder went with it. The run was then made again from
+synthesis, from the same RTL (commit 50b4741) and flow scripts, with the
+ECO's second hold pass added (commit fc2fc93). Synthesis, placement, the
+tree and global route gave the same figures as the first try, to the
+last digit quoted below (``make mode-timing``, ``make check-floorplan``
+and ``make slvt-share`` on the new ``3_place.odb``; the tree stage's
+hold-pass counts and the global-route figures from their logs).
 
 Why the add was split
 ---------------------
@@ -96,7 +106,7 @@ placement read -104.3 ps on the same registers.
 Clock tree
 ----------
 
-The first try stopped in the clock-tree hook: the port-buffer script is
+The stage first stopped in its hook: the port-buffer script is
 sourced inside a procedure and did not see its own settings. With that
 mended, the stage built the tree and the gate balance (56 tree buffers
 moved onto their loads, 9 SRAM clock buffers, 8 registers taken off upper
@@ -121,3 +131,29 @@ and ended at +0.1 ps (63 buffers, 137 cells resized). After the whole
 reroute: no overflow (15.66% of the tracks), setup -1.4 ps and hold
 -25.5 ps on global-route parasitics, against -67.1 ps setup in
 ``route-3``.
+
+Detailed route
+--------------
+
+The flow's router ended with no marker after seven passes (33,395 after
+the first), in 98 minutes at 8 threads on the second machine (68.5 on the
+first), with a peak of 45.6 GB.
+
+ECO
+---
+
+On parasitics extracted from the routed wires (``5_4_eco.log``), setup
+had +7.8 ps and hold -42.8 ps before the repair. The gate-delay step found
+no branch that missed setup, so it inserted nothing. ``repair_design``
+put 2 buffers on 2 nets over the slew margin, and the hold repair found
+4,425 endpoints under its 8 ps margin and inserted 4,775 buffers. It ended
+at +2.19 ps. The second hold pass then found 28 endpoints under the margin
+and inserted nothing: they are the input registers of the sample port
+(``ingest.pin_user_q`` and ``ingest.pin_data_q``, +2.19 to +5.69 ps at the
+fast corner), whose paths start at the port and already carry two or
+three hold buffers. The log does not say why the repair stopped there;
+the port's setup budget is the likely bound, but that was not read. The
+second pass is kept, since it costs nothing, but it did not do here what
+it was added for. 9,305 nets whose pins had
+changed or moved lost their wires, and the ECO route then routed all
+121,375 signal nets again from their guides.
