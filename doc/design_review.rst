@@ -88,8 +88,9 @@ or the flow run that shows the case.
      - medium
      - Each bump feeds its M9 straps over its footprint, and the straps are
        sized for about 2.0%.
-     - sign-off ``ir`` in run ``route-1``, which reads 6.1%: not yet met,
-       listed in ``signoff/pending``
+     - sign-off ``ir``: run ``route-1`` read 6.1% and missed; with the
+       straps and feed points of ``route-3`` it read 1.53% on VDD and
+       1.45% on VSS (sign-off ``pass2``), within the limit
    * - 10
      - Only M6 runs horizontally over the left macro column, and the macro
        clock advance is smaller at the fast corner where hold binds.
