@@ -96,7 +96,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.digest
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-.PHONY: synth floorplan place cts grt route final check-floorplan mode-timing FORCE
+.PHONY: synth floorplan place cts grt route final check-floorplan mode-timing port-clock FORCE
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -119,3 +119,8 @@ mode-timing: $(CHECK_ODB)
 	done
 
 FORCE:
+
+# Clock arrival and timing at the sample port's input registers, fast and slow corners
+port-clock: $(CHECK_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_clock.tcl RUN_LOG_NAME_STEM=port_clock \
+	    CHECK_ODB=$(abspath $(CHECK_ODB))
