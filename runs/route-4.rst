@@ -157,3 +157,43 @@ second pass is kept, since it costs nothing, but it did not do here what
 it was added for. 9,305 nets whose pins had
 changed or moved lost their wires, and the ECO route then routed all
 121,375 signal nets again from their guides.
+
+The sample port's registers
+---------------------------
+
+Why the repair stopped there was read afterwards on the tree stage's
+database (``make port-clock CHECK_ODB=.../4_cts.odb``, on the third
+build of this run: placement parasitics, clock wires on M5 as in the
+stage). The ports count from the register nearest the mean clock arrival
+(an averager write register, behind its SRAM's request gate). The sample
+port's input registers hang on the tree of ungated registers, whose
+upper levels carry long wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - reference register
+     - ``ingest.pin_data_q[63]``
+     - offset
+   * - slow
+     - 522.4 ps
+     - 503.3 ps
+     - 19.1 ps early
+   * - fast
+     - 277.1 ps
+     - 356.8 ps
+     - 79.7 ps late
+
+Cells speed up at the fast corner by about half, wires hardly at all, so
+the wire-heavy branch moves 99 ps against the reference between the
+corners. At the fast corner hold needs that 80 ps plus 8 ps of uncertainty
+and 5 ps of hold time in the data path; at the slow corner the same path
+has 311 ps of budget less the early clock, uncertainty and setup time.
+Five hold buffers (BUFx2, about 12 ps fast and 30 ps slow each) leave
+-10.9 ps of hold and -6.6 ps of setup on the sample port at that stage,
+so no buffer fits either way: the port's setup and hold window is closed
+by the branch, not by the repair. The next step is a clock branch for
+these registers that tracks the reference at both corners (fewer long
+wires on it, or a gate like the other branches' ahead of it), checked
+with ``make port-clock`` after the tree stage.
