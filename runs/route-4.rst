@@ -197,3 +197,110 @@ by the branch, not by the repair. The next step is a clock branch for
 these registers that tracks the reference at both corners (fewer long
 wires on it, or a gate like the other branches' ahead of it), checked
 with ``make port-clock`` after the tree stage.
+
+Sign-off run pass3
+------------------
+
+The third build of this run (same RTL, same flow scripts, the same
+figures at every stage to the last digit quoted above; the flow's
+detailed route 65 minutes and the ECO route 74, on the third machine) reached ``6_final`` at 11:43,
+and ``signoff run signoff/beam_selector.toml -j 8 --record --out
+build/signoff/pass3`` judged it in 54 minutes. It ended in SIGNOFF FAIL:
+26 checks pass, ``slack`` stays open under its pending row, and
+``electrical`` failed only because nothing failed under its pending row
+any more. That row is removed with this record, and the ``slack`` row now
+gives this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before (``pass2``, ``route-3``)
+     - after (``pass3``, ``route-4``)
+   * - setup, slow corner, ``func``, ``capture``, ``bist``
+     - -71.0 ps on 40 endpoints (TNS -1,007 ps), the band-sum adder
+     - -38.5 ps on 66 endpoints (TNS -494 ps), all at the sample port's
+       input registers (``s_axis_tdata[121]`` into
+       ``ingest.pin_data_q[121]``); the band-sum add meets setup
+   * - hold, every mode
+     - -2.4 ps on 13 endpoints at the fast corner
+     - -3.7 ps on 1 endpoint at the fast corner
+       (``lanes[1].squarer.beam[0].total[27]`` into
+       ``accumulator.g_lane[1].g_position[4].sum_q[232]``)
+   * - slew over 0.32 ns
+     - 6 pins, all on the ``test_mode`` net, worst 0.464 ns
+     - none; worst 0.273 ns at the slow corner
+   * - clock-pin slew, typical corner (at most 60 ps)
+     - 29.9 ps
+     - 22.1 ps
+   * - port registers off the mean clock arrival (at most 44.4 ps)
+     - pass
+     - pass; worst 36.2 ps at the slow corner (``m_axis_tdata[32]``)
+   * - static drop at the workload (at most 2.4%)
+     - 1.53% VDD, 1.45% VSS
+     - 1.90% VDD, 1.66% VSS
+   * - power at the workload, typical corner
+     - 102.2 mW (SRAMs 24.0 mW, clock 26.1 mW)
+     - 104.2 mW (SRAMs 24.0 mW, clock 26.3 mW)
+   * - cells placed, utilization
+     - 122,197, 56.85% with taps
+     - 128,752, 57.62% with taps
+   * - DRC, LVS, routing, gate-level bench, equivalence
+     - pass
+     - pass
+
+The sample port's setup miss is the other face of the hold repair read in
+the section above: on the worst path eight hold buffers and the input
+buffer take 263 ps at the slow corner between the pin and the register,
+and sign-off's reference register, on another branch of the same tree,
+is clocked 35 ps after the sample port's register, with the 5% derates
+on both. The ECO read +7.8 ps of setup before its repair, and its hold
+repair keeps its own setup reading above zero; sign-off reads the port
+38.5 ps worse, with its own reference register and extraction. Where the
+two readings part was not read. The one hold
+miss, 3.7 ps, lies where the ECO had repaired to its 8 ps margin: the
+whole-design route after the repair gave other wires.
+
+The project's own checks on the final database all pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make netlist-xprop``
+     - pass: no control output unknown in the 600 ``clk`` cycles after
+       the last reset
+   * - ``make netlist-scan``
+     - pass, 16 chains at their ScanDEF lengths (1,508 shift cycles)
+   * - ``make netlist-bist``
+     - pass on clean models, and each of the nine stuck macros named (10
+       of 10 runs)
+   * - ``make chain-balance``
+     - 16 chains of 1,251 or 1,252 flops (0.08%), 20,026 scan flops, one
+       lockup latch
+   * - ``make slvt-share``
+     - 12.01% of 128,752 cells
+   * - ``make utilization``
+     - starting 52.79% (53.17% with taps), final 57.23% (57.62% with taps)
+   * - ``make clock-tree``
+     - slow corner: insertion 514.0 ps, register skew 92.2 ps, SRAM clocks
+       28.5 to 70.9 ps and read registers 28.7 to 73.3 ps ahead of the
+       mean; fast corner 343.9 ps and 93.2 ps; every mode passes
+
+What is still open
+------------------
+
+- Setup at the sample port, -38.5 ps: its registers' clock branch moves
+  99 ps against the port's reference between the corners (section above),
+  so hold at the fast corner and setup at the slow one cannot both be
+  met by buffers in the data path. The next step is that branch, at the
+  tree stage, checked with ``make port-clock`` before routing.
+- Hold of 3.7 ps on one endpoint at the fast corner, after the ECO's
+  whole-design route.
+- The tree stage and the ECO together inserted about 22,000 hold buffers
+  (10,972 and 6,309 at the tree, 4,775 in the ECO), largely for the same
+  corner-to-corner movement of branches against each other; the register
+  skew reads 92 to 93 ps against the 100 ps budget.
+- The instance count: 106,027 cells synthesized, 128,752 placed, against
+  the estimate of about 50,000.

@@ -111,3 +111,12 @@ the router's markers.
      - 0
      - 0
      - 56,385
+   * - `route-4 <route-4.rst>`_
+     - 50b4741
+     - detailed route, ECO, fill, GDS (sign-off ``pass3``)
+     - -38.5
+     - -494
+     - -3.7
+     - 0
+     - 0
+     - 56,385
