@@ -261,6 +261,55 @@ two readings part was not read. The one hold
 miss, 3.7 ps, lies where the ECO had repaired to its 8 ps margin: the
 whole-design route after the repair gave other wires.
 
+The run's summary (``build/pass3.log``, the pending row's text shortened):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  placement    4 of 4 items passed, 58 s
+   PASS  design       14 of 14 items passed, 72 s
+   PASS  structure    7 of 7 items passed, 76 s
+   PASS  bench        17 of 17 items passed, 96 s
+   PASS  grid         7 of 7 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 139 s
+   PASS  equiv        6 of 6 items passed, 312 s
+   PASS  lvs          7 of 7 items passed, 584 s
+   PASS  crossings    14 of 14 items passed, 705 s
+   PASS  gatesim      24 of 24 items passed, 959 s
+   PASS  mutants      2 of 2 items passed, 1069 s
+   PASS  power        5 of 5 items passed, 1360 s
+   PASS  macros       11 of 11 items passed, 1398 s
+   PASS  parasitics   3 of 3 items passed, 1481 s
+   FAIL  electrical   25 of 26 items passed, 1482 s
+           fail pending/*: nothing fails under the pending row beam_selector:electrical: remove the row
+   OPEN  slack        83 of 90 items passed, 1493 s
+           fail setup/func/SS: -0.038528 ns (at least 0), s_axis_tdata[121] to ingest.pin_data_q[121]$_DFF_P_/D; 66 of 42165 endpoints miss, by 0.494 ns in all [open: the slack row]
+           fail hold/func/FF: -0.003727 ns (at least 0), lanes[1].squarer.beam[0].total[27]$_DFF_P_/QN to accumulator.g_lane[1].g_position[4].sum_q[232]$_DFF_P_/D; 1 of 42158 endpoints miss, by 0.003727 ns in all [open: the slack row]
+           fail hold/shift/FF: -0.003727 ns (at least 0), lanes[1].squarer.beam[0].total[27]$_DFF_P_/QN to accumulator.g_lane[1].g_position[4].sum_q[232]$_DFF_P_/D; 1 of 42161 endpoints miss, by 0.003727 ns in all [open: the slack row]
+           fail setup/capture/SS: -0.038528 ns (at least 0), s_axis_tdata[121] to ingest.pin_data_q[121]$_DFF_P_/D; 66 of 42165 endpoints miss, by 0.494 ns in all [open: the slack row]
+           fail hold/capture/FF: -0.003727 ns (at least 0), lanes[1].squarer.beam[0].total[27]$_DFF_P_/QN to accumulator.g_lane[1].g_position[4].sum_q[232]$_DFF_P_/D; 1 of 42158 endpoints miss, by 0.003727 ns in all [open: the slack row]
+           fail setup/bist/SS: -0.038528 ns (at least 0), s_axis_tdata[121] to ingest.pin_data_q[121]$_DFF_P_/D; 66 of 42156 endpoints miss, by 0.494 ns in all [open: the slack row]
+           fail hold/bist/FF: -0.003727 ns (at least 0), lanes[1].squarer.beam[0].total[27]$_DFF_P_/QN to accumulator.g_lane[1].g_position[4].sum_q[232]$_DFF_P_/D; 1 of 42149 endpoints miss, by 0.003727 ns in all [open: the slack row]
+   PASS  corners      17 of 17 items passed, 1493 s
+   PASS  drc          3 of 3 items passed, 1513 s
+   PASS  ir           2 of 2 items passed, 1659 s
+   PASS  rtl          6 of 6 items passed, 1722 s
+   PASS  exceptions   3 of 3 items passed, 2994 s
+   PASS  clocks       44 of 44 items passed, 2994 s
+   PASS  constrained  33 of 33 items passed, 2994 s
+   PASS  sdc          40 of 40 items passed, 2995 s
+   PASS  routing      6 of 6 items passed, 3066 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_symbol_cycles=19759 bench_power_from_ns=7564.7 bench_power_to_ns=8698 bench_lane_duty_pct=100 synth_cells=1.0602e+05 die_area_um2=58485 core_area_um2=56385 cell_area_um2=18721 wire_length_um=6.5038e+05 power_mw=104.18 period_ns=0.88889 setup_slack_ns=-0.038528 hold_slack_ns=-0.003727 timed_endpoints=1.6936e+05 exceptions=24 excepted_endpoints=2541 max_delays_ns=10.889
+   SIGNOFF FAIL beam_selector (not signed off): 26 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The project's own checks on the final database all pass:
 
 .. list-table::
