@@ -121,6 +121,7 @@ mode-timing: $(CHECK_ODB)
 FORCE:
 
 # Clock arrival and timing at the sample port's input registers, fast and slow corners
+CHECK_SPEF ?=
 port-clock: $(CHECK_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_clock.tcl RUN_LOG_NAME_STEM=port_clock \
-	    CHECK_ODB=$(abspath $(CHECK_ODB))
+	    CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF)))

@@ -4,7 +4,8 @@
 # Usage, from the top Makefile: make port-clock [CHECK_ODB=path]. The flow's constraints
 # are read with the tree built, so the ports count from the register nearest the mean
 # clock arrival, and parasitics are estimated from the placement with the clock wires on
-# M5, as in the clock-tree stage. This is a report for reading: it judges nothing.
+# M5, as in the clock-tree stage, or read from CHECK_SPEF for both corners on a routed
+# database. This is a report for reading: it judges nothing.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
@@ -13,7 +14,13 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source $::env(BEAM_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(CHECK_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 set pins {}
 foreach inst [[ord::get_db_block] getInsts] {

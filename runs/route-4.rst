@@ -185,6 +185,14 @@ upper levels carry long wires:
      - 356.8 ps
      - 79.7 ps late
 
+The routed database gives the same picture (``make port-clock
+CHECK_ODB=.../6_final.odb CHECK_SPEF=.../6_final.spef``, the flow's
+extracted parasitics at both corners): the reference register at 453.0 ps
+slow and 242.4 ps fast, ``ingest.pin_data_q[84]`` at 434.5 ps and 316.9 ps,
+18.5 ps early and 74.5 ps late; the worst hold there is +3.3 ps and the
+worst setup -22.0 ps (``ingest.pin_data_q[121]``), against sign-off's
+-38.5 ps on the same register below.
+
 Cells speed up at the fast corner by about half, wires hardly at all, so
 the wire-heavy branch moves 99 ps against the reference between the
 corners. At the fast corner hold needs that 80 ps plus 8 ps of uncertainty
@@ -196,7 +204,11 @@ so no buffer fits either way: the port's setup and hold window is closed
 by the branch, not by the repair. The next step is a clock branch for
 these registers that tracks the reference at both corners (fewer long
 wires on it, or a gate like the other branches' ahead of it), checked
-with ``make port-clock`` after the tree stage.
+with ``make port-clock`` after the tree stage. A smaller lever on the
+data side is the threshold of the hold buffers: in the kit's Liberty a
+BUFx2 is 1.90 times slower at SS than at FF in RVT and 1.67 times in
+SLVT, so SLVT hold buffers would cost about an eighth less setup for the
+same hold; the port's paths now use RVT ones.
 
 Sign-off run pass3
 ------------------
