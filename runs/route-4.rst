@@ -208,7 +208,7 @@ with ``make port-clock`` after the tree stage. A smaller lever on the
 data side is the threshold of the hold buffers: in the kit's Liberty a
 BUFx2 is 1.90 times slower at SS than at FF in RVT and 1.67 times in
 SLVT, so SLVT hold buffers would cost about an eighth less setup for the
-same hold; the port's paths now use RVT ones.
+same hold; the port's paths use mostly RVT ones.
 
 Sign-off run pass3
 ------------------
