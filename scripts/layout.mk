@@ -27,7 +27,7 @@ LAYOUT_OPENROAD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_CHECKS)/orfs) \
 	LOG_DIR=$(abspath $(LAYOUT_CHECKS)/logs) NUM_CORES=4 run
 
-.PHONY: chain-balance slvt-share utilization clock-tree layout-selftest
+.PHONY: chain-balance slvt-share utilization clock-tree layout-selftest units-picture
 
 chain-balance:
 	python3 scripts/chain_balance.py $(SCAN_DEF) $(CHAIN_DESIGN)
@@ -66,6 +66,13 @@ clock-tree:
 	done; \
 	echo "Clock tree summary:"; cat $(CLOCK_WORK)/*.summary.tsv 2>/dev/null | column -t -s "$$(printf '\t')"; \
 	exit $$status
+
+# Placement coloured by unit with the macros named, the README's picture
+# KLayout draws it, so the Python that runs the script needs KLayout's module.
+ODB ?= $(LAYOUT_ODB)
+PYTHON_EXE ?= python3
+units-picture:
+	$(PYTHON_EXE) scripts/units_picture.py $(ODB) runs/img/units.png 900
 
 # Self-test on the small inputs under tests/cases/layout_*
 # Each bad input must fail, and for the reason named. The good inputs must pass.
