@@ -1,0 +1,587 @@
+Sounding beam selector: integration notes
+=========================================
+
+The beam selector is one flat block, ``beam_selector``, of 286.146 x
+204.39 um in ASAP7, with nine SRAM macros inside. It runs on three
+asynchronous clocks (``clk`` at 1.125 GHz, ``pclk`` at 100 MHz, ``tck`` at
+25 MHz), routes its signals on M1 to M7, and takes its power from bumps
+over the block on M8 and M9, which carry nothing else. The chip carries
+two of them, one per carrier. What each port does is given in the
+interface specification. This note gives what the chip needs to place,
+clock, power and test the block.
+
+The figures come from run ``route-4`` and its sign-off run ``pass3``
+unless a row names another source. The design is not signed off yet (see
+What was not met or checked). Each table names its run, so that a later
+run replaces the figures one table at a time.
+
+Hand-off
+--------
+
+``make final`` writes the layout's views into
+``build/flow/results/asap7/beam_selector/base``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``6_final.gds``, ``6_final.def``, ``6_final.odb``
+   * - netlist
+     - ``6_final.v``
+   * - parasitics
+     - ``6_final.spef``
+   * - constraints by mode
+     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``,
+       ``bist.sdc``, which source the files by clock and interface
+   * - scan chain order
+     - ``scan_chains.def`` beside the database, kept for ``route-4`` in
+       ``runs/scan_chains.def``
+   * - instruction map of the test port
+     - interface specification, Test access port
+
+No abstract LEF or Liberty model of the block is built yet.
+
+Pins
+----
+
+Each pin is 0.5 um deep at the die edge and one track wide (24 nm on M4
+and M5, 32 nm on M6 and M7). Along an edge the pins of a group are evenly
+spread and alternate between the edge's two layers, lowest bit first.
+Positions are the pin centres, measured from the south end of the west
+and east edges and from the west end of the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - position (um)
+     - layers
+   * - west
+     - ``s_axis_tdata[255:0]``, ``s_axis_tuser[6:0]``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``s_axis_tready``
+     - 266
+     - 10.572 to 193.808, 0.69 apart
+     - M4, M6
+   * - east
+     - ``tap_tdo``, ``tap_tdi``, ``tap_tms``, ``tck``, ``trst_n``
+     - 5
+     - 9.420 to 19.212
+     - M4, M6
+   * - east
+     - ``presetn``, ``pclk``, ``apb_paddr[11:0]``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - 83
+     - 24.732 to 55.020
+     - M4, M6
+   * - east
+     - ``m_axis_tdata[63:0]``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready``
+     - 67
+     - 149.580 to 195.852
+     - M4, M6
+   * - north
+     - ``rst_n``, ``clk``
+     - 2
+     - 140.220, 145.936
+     - M5, M7
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 16
+     - 15.180 to 127.888
+     - M5, M7
+   * - south
+     - ``scan_en``, ``test_mode``
+     - 2
+     - 140.220, 145.936
+     - M5, M7
+   * - south
+     - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - 16
+     - 158.268 to 270.928
+     - M5, M7
+
+Source: ``flow/pins.tcl``, read back from the DEF of run ``route-4``
+(457 signal pins). ``VDD`` and ``VSS`` are pins on M9, 45 straps each over
+the whole height of the die (see Power).
+
+Clocks
+------
+
+The insertion delay runs from each clock pin to the clock pins of the
+registers. The table gives the earliest, the mean and the latest register,
+which are the same in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - sinks
+     - slow corner, min / mean / max (ps)
+     - fast corner, min / mean / max (ps)
+     - skew slow / fast (ps)
+   * - ``clk``
+     - 888.9 ps (10 ns in ``shift``)
+     - 19,995 and 9 macros
+     - 404.0 / 472.2 / 514.0
+     - 243.4 / 295.4 / 343.9
+     - 92.2 / 93.2
+   * - ``pclk``
+     - 10 ns
+     - 58
+     - 93.3 / 94.3 / 95.4
+     - 53.6 / 54.7 / 55.9
+     - 2.0 / 2.3
+   * - ``tck``
+     - 40 ns
+     - 61
+     - 106.1 / 110.3 / 124.0
+     - 57.6 / 62.0 / 70.6
+     - 17.9 / 13.0
+
+Source: ``make clock-tree`` on the final database of run ``route-4``, with
+its own extraction. The SRAM clocks are 28.5 to 70.9 ps ahead of the mean
+at the slow corner and 36.3 to 55.7 ps at the fast corner, and the SRAM
+read registers 28.7 to 73.3 ps and 21.0 to 55.4 ps, on purpose (design
+specification, Clock tree). They are left out of the skew.
+
+The port budgets count from the mean arrival as sign-off measures it, on
+its own extraction, which reads the ``clk`` tree about 34 ps faster at the
+slow corner than ``make clock-tree``. We have not read where the two
+differ.
+Each clock's port delays are referred to the register nearest that mean
+(``-reference_pin``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival, slow / typical / fast (ps)
+     - reference register
+     - port registers off the mean, at most (ps)
+   * - ``clk``
+     - 438.1 / 332.3 / 274.4
+     - ``lanes[1].row.branch[0].beam[0][6]``
+     - 36.2 (limit 44.4)
+   * - ``pclk``
+     - 86.8 / 63.4 / 50.6
+     - ``status_crossing.dst_data[9]``
+     - 1.0 (limit 500)
+   * - ``tck``
+     - 102.1 / 73.5 / 57.5
+     - ``tap.data_shift[0]``
+     - 11.0 (limit 2,000)
+
+Source: sign-off ``pass3`` (check ``clocks``).
+
+For the chip this means that the block's ``clk`` pin is a sink whose
+registers clock 438 ps after it at the slow corner and 274 ps at the fast
+corner. The chip's tree should deliver the edge to the ``clk`` pin that
+much ahead of the chip's own registers that talk to the block, so that
+both sides see the edge together. The same holds for ``pclk`` and ``tck``,
+where the figures are small against their periods.
+
+Port budgets
+------------
+
+Every delay below is counted from the mean clock arrival at the block's
+registers. An input delay of 578 ps therefore means that the chip may take
+578 ps from the edge that reaches the block's registers to the value at
+the block's pin. The room inside the block is the period less that delay
+and the 27 ps of setup uncertainty. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 10 fF in the analysis, so a
+weaker driver or a larger load needs its own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max delay (ps)
+     - min delay (ps)
+     - room in the block (ps)
+     - worst setup slack, slow (ps)
+     - worst hold slack (ps)
+   * - sample stream inputs (``s_axis_tdata``, ``tuser``, ``tlast``,
+       ``tvalid``)
+     - ``clk``
+     - 578 in
+     - 0
+     - 284
+     - -38.5 (``s_axis_tdata[121]``)
+     - +16.3
+   * - ``s_axis_tready``
+     - ``clk``
+     - 578 out
+     - 0
+     - 284
+     - +23.3
+     - +120.5
+   * - report outputs (``m_axis_tdata``, ``tlast``, ``tvalid``)
+     - ``clk``
+     - 400 out
+     - 0
+     - 462
+     - +233.9
+     - +32.1
+   * - ``m_axis_tready``
+     - ``clk``
+     - 400 in
+     - 0
+     - 462
+     - +63.1
+     - +102.9
+   * - APB inputs
+     - ``pclk``
+     - 4,500 in
+     - 0
+     - 5,473
+     - +5,012.8
+     - +10.3
+   * - APB outputs (``apb_prdata``, ``pready``, ``pslverr``)
+     - ``pclk``
+     - 4,500 out
+     - 0
+     - 5,473
+     - +579.1
+     - +44.5
+   * - ``tap_tms``, ``tap_tdi``
+     - ``tck``
+     - 16,000 in (40%)
+     - 0
+     - 23,973
+     - +23,763.7
+     - +9.3
+   * - ``tap_tdo`` (from the falling edge)
+     - ``tck``
+     - 16,000 out (40%)
+     - 0
+     - 3,973
+     - +3,775.1
+     - +20,077.9
+   * - ``scan_in``
+     - ``clk``
+     - 40% of the period (355.6, or 4,000 in ``shift``)
+     - 0
+     - 506 (5,973 in ``shift``)
+     - +147.5 (+5,614.2 in ``shift``)
+     - +22.6
+   * - ``scan_out`` (``scan_out[15]`` on ``pclk``)
+     - ``clk``
+     - 40% of the period, as ``scan_in``
+     - 0
+     - as ``scan_in``
+     - +240.1 (+5,706.8 in ``shift``)
+     - +53.4
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 40% of the period
+     - 0
+     - static in every mode
+     - not timed
+     - not timed
+   * - ``rst_n``, ``presetn``
+     - none
+     - 888.9 to every register, no hold check
+     -
+     -
+     - recovery +802.9 and +668.8, and in ``capture`` (straight to the
+       control flip-flops) +223.6 and +523.0
+     -
+   * - ``trst_n``
+     - none
+     - 10,000, no hold check
+     -
+     -
+     - recovery +9,790.4
+     -
+
+Source: ``constraints/*_ports.sdc``, with slack from sign-off ``pass3`` in
+``func`` (setup at the slow corner, hold at the worst of the three
+corners), and in ``shift`` where named. ``capture`` and ``bist`` give the
+same port figures as ``func``. The APB read data is combinational from
+the address, so a path from ``apb_paddr`` to ``apb_prdata`` has only the
+10 ns period less both 4.5 ns budgets and the uncertainty (973 ps), which
+is why its setup slack is the smallest on ``pclk``. ``scan_en`` and
+``test_mode`` are held by case analysis in each mode, so the tester sets
+them well ahead of the next clock edge.
+
+The sample stream misses its budget by 38.5 ps at the slow corner on 66
+input registers (see What was not met or checked). Until that is closed,
+the chip must deliver the sample stream within 539 ps of the mean
+arrival, not 578 ps.
+
+Hold at the block's inputs
+--------------------------
+
+The minimum input delay of 0 means that the block's hold analysis lets an
+input change at the mean clock arrival at its registers, and not before.
+For the chip's driver of a ``clk`` input the condition at the fast corner
+is:
+
+.. code-block:: text
+
+   driver clock arrival + clock-to-output + wire to the pin >= block's mean arrival (274 ps after the clk pin)
+
+If the chip's tree clocks the driver at the block's mean, any real driver
+meets it. If the driver's clock is early by some amount against that mean,
+its shortest path to the pin must be at least that long at the fast
+corner, or the chip adds delay there. The block keeps 16.3 ps of hold
+margin at the sample stream's registers and 102.9 ps at ``m_axis_tready``
+beyond this (``pass3``), which the chip should not plan on. The sample
+stream's registers clock up to about 75 ps after the reference register at
+the fast corner (run record of ``route-4``, The sample port's
+registers). The block's own hold buffers cover that, so the chip need
+not.
+
+The outputs are held to the same rule from the other side: a block output
+changes no earlier than the mean arrival, with 32.1 ps to spare on the
+report stream at the fast corner. A chip register that takes a block
+output and clocks later than the block's mean needs that lateness, plus
+its hold time, in the path from the pin.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clock that must run
+     - release inside the block
+   * - ``rst_n``
+     - 16 ``clk`` cycles (14.2 ns)
+     - ``clk``
+     - ``reset_sync``, two ``clk`` edges
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - ``pclk``, and ``clk`` for its copy in the core
+     - ``reset_sync`` in ``pclk`` and in ``clk``
+   * - ``trst_n``
+     - 10 ns
+     - none
+     - direct, asynchronous
+
+Source: interface specification, Resets.
+
+Each reset is asserted asynchronously, and each acts on its own domain
+alone, so the three need no order: they may be asserted together at power
+up and released in any order, or pulsed one at a time in operation. The
+testbench runs each alone in mid-traffic and all three together
+(``reset_core``, ``reset_apb``, ``reset_tap``, ``reset_all``, 17 of 17
+items in sign-off ``pass3``). ``clk`` and ``pclk`` must run during their
+resets, since the control flip-flops take them synchronously. After
+``rst_n``, and while and after ``presetn``, ``s_axis_tready`` stays low
+until the configuration has crossed from APB, at most 6 ``pclk`` and 6
+``clk`` cycles. ``tap_tms`` must be high while ``trst_n`` rises.
+
+In ``test_mode`` the reset synchronizers pass their pins straight through,
+so the tester drives the resets directly and holds them steady while it
+strobes the outputs.
+
+Power
+-----
+
+The grid runs from the kit's M1 and M2 rails to straps on M8 and M9 that
+cover the whole block under the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each rail (um)
+   * - M1, M2
+     - horizontal, on the cell rows
+     - 0.018
+     - 0.54 (row pitch)
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 6.25, VDD and VSS alternating every 3.125
+   * - M9
+     - vertical
+     - 1.6
+     - 6.25, VDD and VSS alternating every 3.125, and the 45 straps of
+       each rail are the block's supply pins
+
+Source: ``flow/pdn.tcl``. The macros' M4 supply pins join the M5 straps
+that pass over them.
+
+The grid is drawn for bumps on a 50 um checkerboard of VDD and VSS, six
+columns by four rows over the block. Their centres lie at x = 18.073 +
+50 i um (i = 0 to 5) and y = 27.195 + 50 j um (j = 0 to 3) from the die's
+south-west corner, and a bump is VDD where i + j is even, so the
+south-west bump is VDD. Each 16 um pad covers three VDD or two VSS M9
+straps, and the drop analysis feeds them at five points each
+(``signoff/bumps.toml``). The chip's bump array must meet the block on
+this grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - power at the workload, typical corner (0.7 V)
+     - 104.2 mW (clock 26.3, registers 26.7, logic 27.2, SRAMs 24.0 as an
+       estimate), of which leakage 1.4
+     - sign-off ``pass3``
+   * - current at the workload
+     - 149 mA, about 12.4 mA a bump of each rail
+     - ``pass3`` power over 0.7 V, 12 bumps of each rail
+   * - static drop at the workload
+     - VDD 1.90% (13.3 mV), VSS 1.66% (11.6 mV)
+     - sign-off ``pass3``
+   * - the chip's budget
+     - 3% per rail at 1.25 times the workload's power
+     - the requirements
+   * - the block's share at 1.25 times the workload
+     - VDD 2.38% (79% of the budget), VSS 2.08% (69%)
+     - ``pass3`` drop times 1.25
+   * - left for the chip above the pads
+     - VDD 0.62% (4.4 mV), VSS 0.92% (6.5 mV)
+     - the budget less the block's share
+
+The workload is the testbench's sustained sounding run with both lanes
+busy in every cycle (``test=workload``, 7,564.7 to 8,698.0 ns). The drop
+is static, from ideal supplies at the pad points, so the bumps, the
+package and the chip's grid above the pads share what is left of the 3%.
+
+Test
+----
+
+The test access port is an IEEE 1149.1 TAP of its own. The chip's TAP
+chain enters the block at ``tap_tdi`` and leaves at ``tap_tdo``, and
+``tck``, ``tap_tms`` and ``trst_n`` are shared with the other TAPs on the
+chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - instruction register
+     - 4 bits, captures ``0001``, resets to IDCODE
+   * - IDCODE
+     - 32 bits, ``0x0BEA_5001``, the same in both instances, so the test
+       program tells them apart by their place on the chain
+   * - BYPASS
+     - ``1111`` and every unused code, 1 bit
+   * - private instructions
+     - ``1000`` BIST_CTRL (run bit), ``1001`` BIST_STATUS (12 bits)
+   * - ``tap_tdo``
+     - changes on the falling edge of ``tck``, driven low outside
+       Shift-IR and Shift-DR (never left floating)
+   * - ``trst_n``
+     - resets the TAP directly, with no synchronizer
+
+BIST starts on the rising edge of the run bit and needs ``clk`` running at
+speed. It stops the sample stream at a snapshot boundary (``s_axis_tready``
+low), waits until the core is idle, runs March C- on the nine macros in
+about 3,300 ``clk`` cycles, and then reads out through BIST_STATUS. The
+final netlist passes on clean macro models and names each of the nine
+macros with a stuck bit (``make netlist-bist`` on ``route-4``, 10 of 10
+runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan item
+     - value
+   * - chains
+     - 16, from ``scan_in[i]`` to ``scan_out[i]``, of 1,251 or 1,252
+       flops (20,026 scan flops, 0.08% apart)
+   * - shift
+     - ``scan_en`` and ``test_mode`` high, ``clk`` and ``pclk`` at
+       100 MHz in phase from the tester, and 1,252 shift cycles load the
+       longest chain
+   * - capture
+     - ``scan_en`` low, ``test_mode`` high, ``clk`` at 888.9 ps
+   * - ``test_mode``
+     - high through the whole scan test, so the resets come straight
+       from their pins
+   * - ``scan_en``
+     - also the test enable of every clock gate, so all gates are open in
+       shift
+   * - ``scan_out[15]``
+     - chain 15 ends on the 52 ``pclk`` flops behind one lockup latch, so
+       this output is launched by ``pclk``
+   * - off the chains
+     - 76 flip-flops with an asynchronous reset (reset synchronizers,
+       ``s_axis_tready`` and the TAP's state) and the two ``tck`` stages
+       of the BIST done synchronizer
+   * - mission mode
+     - ``scan_en`` and ``test_mode`` low
+
+Source: ``make chain-balance`` and ``make netlist-scan`` on ``route-4``
+(shift through all 16 chains of the final netlist at their ScanDEF
+lengths). The scan flops have only an inverted output, so a chain of odd
+length inverts. The ScanDEF gives each chain's order.
+
+Estimates from the SRAM models
+------------------------------
+
+The SRAM views have a typical corner only and carry no power of their
+own, so these figures are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - what stands in for a real view
+     - source
+   * - SRAM power, 24.0 mW of the 104.2 mW
+     - 2.5 mW for each 64x256 and 3 mW for each 256x128, the
+       specification's estimate
+     - sign-off ``pass3``
+   * - static drop, 1.90% and 1.66%
+     - the power above
+     - sign-off ``pass3``
+   * - setup and hold on every path into and out of the nine macros, at
+       the slow and fast corners
+     - the typical view with a 10% derate each way
+     - sign-off ``pass3``
+
+What was not met or checked
+---------------------------
+
+Not met in sign-off ``pass3``:
+
+- Setup at the sample stream's input registers, -38.5 ps at the slow
+  corner on 66 registers (``s_axis_tdata`` and ``s_axis_tuser`` into
+  ``ingest.pin_data_q`` and ``ingest.pin_user_q``).
+- Hold of -3.7 ps at the fast corner on one register inside the block.
+
+Not checked:
+
+- the block with the chip's real drivers, loads and clock tree (the
+  analysis assumes a ``BUFx2`` driver, 10 fF loads and clocks that arrive
+  at the pins with no latency)
+- an abstract LEF or a Liberty model of the block, which is not built
+- drop with the bumps, the package or the chip's grid, dynamic drop and
+  electromigration
+- crosstalk on signal wires
+- antennas, since the kit has no antenna rules
+- the TAP on a chain with other TAPs (it was simulated alone)
+- scan capture and fault coverage, since no test patterns are generated
+  (only shift through every chain is simulated)
