@@ -3,6 +3,13 @@
 NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCANDEF ?= $(FLOW_RESULTS)/scan_chains.def
 
+# Files for the chip's test program: the chain order traced in the routed database, and
+# the TAP map. The netlist checks read these same files.
+CHAIN_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_TEST ?= build/handoff/test
+CHAIN_ORDER ?= $(HANDOFF_TEST)/scan_chains.json
+TAP_MAP ?= test/tap_map.json
+
 # Each run writes below NETSIM_RUN, so a second netlist gets a folder of its own
 NETSIM_RUN ?= build/netsim
 NETSIM_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -14,11 +21,12 @@ NETSIM_SCAN_SIM ?= icarus
 
 NETSIM_MODELS = tb/bench_faults.sv tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv
 NETSIM_ICARUS = iverilog -g2012
-NETSIM_VERILATOR = verilator --binary --timing -j 4 --x-assign unique --x-initial unique --timescale 1ns/1ps \
+NETSIM_JOBS ?= 2
+NETSIM_VERILATOR = verilator --binary --timing -j $(NETSIM_JOBS) --x-assign unique --x-initial unique --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 NETSIM_RANDOM = +verilator+rand+reset+2
 
-.PHONY: netlist-cells netlist-scan netlist-xprop netlist-bist netlist-selftest netlist-input
+.PHONY: netlist-cells netlist-scan netlist-xprop netlist-bist netlist-selftest netlist-input handoff-test
 
 # Cell models from the kit's Liberty
 $(NETSIM_CELLS_BUILT): tb/netlist/cell_models.py tb/cells/ICGx1_ASAP7_75t_R.v
@@ -42,28 +50,34 @@ netlist-cells: $(NETSIM_CELLS)
 netlist-input:
 	@test -f $(NETLIST) || { echo "netlist: $(NETLIST) does not exist"; exit 1; }
 
-# Scan shift through every chain
+# Scan shift through every chain, against the chain-order file
+# The file is also traced against the netlist. The simulation runs even when that
+# comparison fails, so that a bad file shows both, and the target fails on either.
 netlist-scan: $(NETSIM_CELLS) netlist-input
-	@test -f $(SCANDEF) || { echo "netlist-scan: $(SCANDEF) does not exist"; exit 1; }
 	@mkdir -p $(NETSIM_RUN)/scan
-	@rm -f $(NETSIM_RUN)/scan/sim.log
-	python3 tb/netlist/scan_chains.py --scandef $(SCANDEF) --netlist $(NETLIST) $(NETSIM_RUN)/scan/chains.hex
+	@rm -f $(NETSIM_RUN)/scan/sim.log $(NETSIM_RUN)/scan/static.status
+	python3 tb/netlist/scan_chains.py --chain-order $(CHAIN_ORDER) --netlist $(NETLIST) $(NETSIM_RUN)/scan; \
+	    status=$$?; echo $$status > $(NETSIM_RUN)/scan/static.status; \
+	    test -f $(NETSIM_RUN)/scan/scan_flops.svh || { echo "netlist-scan: no chain order to simulate"; exit 1; }
 ifeq ($(NETSIM_SCAN_SIM),verilator)
-	$(NETSIM_VERILATOR) --top-module netlist_scan_tb -Mdir $(NETSIM_RUN)/scan/obj $(NETSIM_MODELS) \
+	$(NETSIM_VERILATOR) --top-module netlist_scan_tb -Mdir $(NETSIM_RUN)/scan/obj -I$(NETSIM_RUN)/scan $(NETSIM_MODELS) \
 	    tb/netlist/scan_tb.sv $(NETSIM_CELLS) $(NETLIST) > $(NETSIM_RUN)/scan/build.log 2>&1 \
 	    || { tail -40 $(NETSIM_RUN)/scan/build.log; exit 1; }
-	$(NETSIM_RUN)/scan/obj/Vnetlist_scan_tb +chains=$(NETSIM_RUN)/scan/chains.hex $(NETSIM_RANDOM) \
-	    > $(NETSIM_RUN)/scan/sim.log 2>&1; status=$$?; cat $(NETSIM_RUN)/scan/sim.log; \
+	$(NETSIM_RUN)/scan/obj/Vnetlist_scan_tb +chains=$(NETSIM_RUN)/scan/chains.hex +flops=$(NETSIM_RUN)/scan/flops.hex \
+	    $(NETSIM_RANDOM) > $(NETSIM_RUN)/scan/sim.log 2>&1; status=$$?; cat $(NETSIM_RUN)/scan/sim.log; \
 	    [ $$status -eq 0 ] && grep -q '^NETLIST SCAN PASS' $(NETSIM_RUN)/scan/sim.log
 else ifeq ($(NETSIM_SCAN_SIM),icarus)
-	$(NETSIM_ICARUS) -o $(NETSIM_RUN)/scan/scan.vvp -s netlist_scan_tb $(NETSIM_MODELS) tb/netlist/scan_tb.sv \
-	    $(NETSIM_CELLS) $(NETLIST) > $(NETSIM_RUN)/scan/build.log 2>&1 || { tail -40 $(NETSIM_RUN)/scan/build.log; exit 1; }
-	vvp -n $(NETSIM_RUN)/scan/scan.vvp +chains=$(NETSIM_RUN)/scan/chains.hex \
+	$(NETSIM_ICARUS) -o $(NETSIM_RUN)/scan/scan.vvp -s netlist_scan_tb -I$(NETSIM_RUN)/scan $(NETSIM_MODELS) \
+	    tb/netlist/scan_tb.sv $(NETSIM_CELLS) $(NETLIST) > $(NETSIM_RUN)/scan/build.log 2>&1 \
+	    || { tail -40 $(NETSIM_RUN)/scan/build.log; exit 1; }
+	vvp -n $(NETSIM_RUN)/scan/scan.vvp +chains=$(NETSIM_RUN)/scan/chains.hex +flops=$(NETSIM_RUN)/scan/flops.hex \
 	    > $(NETSIM_RUN)/scan/sim.log 2>&1; status=$$?; cat $(NETSIM_RUN)/scan/sim.log; \
 	    [ $$status -eq 0 ] && grep -q '^NETLIST SCAN PASS' $(NETSIM_RUN)/scan/sim.log
 else
 	@echo "netlist-scan: NETSIM_SCAN_SIM is icarus or verilator, not $(NETSIM_SCAN_SIM)"; exit 1
 endif
+	@[ "$$(cat $(NETSIM_RUN)/scan/static.status)" = 0 ] \
+	    || { echo "netlist-scan: $(CHAIN_ORDER) disagrees with $(NETLIST)"; exit 1; }
 
 # Four-state start from unknown, control outputs after the resets
 netlist-xprop: $(NETSIM_CELLS) netlist-input
@@ -95,6 +109,19 @@ netlist-bist: $(NETSIM_CELLS) netlist-input
 	[ $$failed -eq 0 ]
 
 # Each check on its bad input from tests/cases/netlist_*
+# The chain-order edits start from CHAIN_ORDER, so make handoff-test comes first.
+NETSIM_SELFTEST_JOBS ?= 1
+
 netlist-selftest: $(NETSIM_CELLS_BUILT) netlist-input
-	MAKE='$(MAKE)' python3 tb/netlist/selftest.py --cases tests/cases --work build/netsim/selftest \
-	    --netlist $(NETLIST) --scandef $(SCANDEF) --platform $(NETSIM_PLATFORM)
+	@test -f $(CHAIN_ORDER) || { echo "netlist-selftest: $(CHAIN_ORDER) does not exist; run make handoff-test"; exit 1; }
+	MAKE='$(MAKE)' python3 tb/netlist/selftest.py --cases tests/cases --work $(NETSIM_RUN)/selftest \
+	    --netlist $(NETLIST) --chain-order $(CHAIN_ORDER) --platform $(NETSIM_PLATFORM) --jobs $(NETSIM_SELFTEST_JOBS)
+
+# Chain order from the routed database and the TAP map, for the chip's test program
+# With SCANDEF set empty the flop order is not compared with the flow's stitching.
+handoff-test:
+	@mkdir -p $(HANDOFF_TEST)
+	python3 tb/netlist/chain_order.py --database $(CHAIN_DATABASE) $(if $(SCANDEF),--scandef $(SCANDEF)) \
+	    --output $(HANDOFF_TEST)/scan_chains.json
+	python3 tb/netlist/tap_map.py --map $(TAP_MAP) --interface doc/interface.rst
+	cp $(TAP_MAP) $(HANDOFF_TEST)/tap_map.json

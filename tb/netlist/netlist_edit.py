@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Small edits of a netlist or ScanDEF that give the netlist checks their bad inputs."""
+"""Small edits of a netlist or chain-order file that give the netlist checks their bad inputs."""
 
 import argparse
+import json
 import re
 import sys
 
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
-ELEMENT = re.compile(r"^\s*(\S+)\s+\(\s*IN\s+(\w+)\s*\)\s+\(\s*OUT\s+(\w+)\s*\)\s*$")
 
 
 def fail(message):
@@ -15,27 +15,51 @@ def fail(message):
     sys.exit(1)
 
 
-def scandef_name(text):
-    return re.sub(r"\\(.)", r"\1", text)
+def read_order(path):
+    try:
+        with open(path) as source:
+            return json.load(source)
+    except (OSError, json.JSONDecodeError) as error:
+        fail(f"{path} is not a readable chain-order file: {error}")
 
 
-def chain_flops(scandef, chain):
-    """Line numbers and names of the flops of one chain, in order."""
-    flops = []
-    inside = False
-    with open(scandef) as lines:
-        for number, line in enumerate(lines):
-            if line.strip() == f"- chain_{chain}":
-                inside = True
-            elif inside and line.strip().startswith("+ STOP PIN"):
-                break
-            elif inside:
-                match = ELEMENT.match(line)
-                if match and match.group(3) == "QN":
-                    flops.append((number, scandef_name(match.group(1))))
-    if not flops:
-        fail(f"no flops found for chain_{chain} in {scandef}")
-    return flops
+def write_order(document, path):
+    with open(path, "w") as output:
+        json.dump(document, output, indent=1)
+
+
+def chain_of(document, index):
+    chains = [chain for chain in document.get("chains", []) if chain.get("chain") == index]
+    if len(chains) != 1 or len(chains[0].get("flops", [])) < 4:
+        fail(f"chain {index} is not in the chain-order file with at least four flops")
+    return chains[0]
+
+
+def drop_flop(document, index):
+    """Leaves out the middle flop and keeps the rest of the file consistent with the shorter chain."""
+    chain = chain_of(document, index)
+    middle = len(chain["flops"]) // 2
+    name = chain["flops"].pop(middle)["instance"]
+    for flop in chain["flops"][middle:]:
+        flop["inverted"] = not flop["inverted"]
+    chain["length"] -= 1
+    chain["inverting"] = not chain["inverting"]
+    for segment in chain["segments"]:
+        segment["first"] -= segment["first"] > middle
+        segment["last"] -= segment["last"] >= middle
+    for latch in chain["lockup_latches"]:
+        latch["after"] -= latch["after"] >= middle
+    print(f"netlist_edit: {name} left out of chain {index}, which now lists {chain['length']} flops")
+
+
+def swap_flops(document, index):
+    """Swaps the names of the two middle flops, which leaves lengths and polarities as they were."""
+    chain = chain_of(document, index)
+    middle = len(chain["flops"]) // 2
+    first, second = chain["flops"][middle - 1], chain["flops"][middle]
+    first["instance"], second["instance"] = second["instance"], first["instance"]
+    print(f"netlist_edit: chain {index} positions {middle - 1} and {middle} swapped "
+          f"({second['instance']}, {first['instance']})")
 
 
 def tie_pins(netlist, output, instance, pins):
@@ -78,15 +102,17 @@ def main():
 
     chain = commands.add_parser("tie-chain", help="tie the scan input of the middle flop of a chain")
     chain.add_argument("--netlist", required=True)
-    chain.add_argument("--scandef", required=True)
+    chain.add_argument("--chain-order", required=True)
     chain.add_argument("--chain", type=int, required=True)
     chain.add_argument("--value", choices=["0", "1"], required=True)
     chain.add_argument("output")
 
-    drop = commands.add_parser("scandef-drop", help="leave the middle flop of a chain out of the ScanDEF")
-    drop.add_argument("--scandef", required=True)
-    drop.add_argument("--chain", type=int, required=True)
-    drop.add_argument("output")
+    for command, text in (("order-drop", "leave the middle flop of a chain out of the chain-order file"),
+                          ("order-swap", "swap the two middle flops of a chain in the chain-order file")):
+        order = commands.add_parser(command, help=text)
+        order.add_argument("--chain-order", required=True)
+        order.add_argument("--chain", type=int, required=True)
+        order.add_argument("output")
 
     arguments = parser.parse_args()
     if arguments.command == "tie":
@@ -98,18 +124,17 @@ def main():
             pins.append((match.group(1), match.group(2)))
         tie_pins(arguments.netlist, arguments.output, arguments.instance, pins)
     elif arguments.command == "tie-chain":
-        flops = chain_flops(arguments.scandef, arguments.chain)
-        _, name = flops[len(flops) // 2]
+        flops = chain_of(read_order(arguments.chain_order), arguments.chain)["flops"]
+        name = flops[len(flops) // 2]["instance"]
         print(f"netlist_edit: chain {arguments.chain}, flop {len(flops) // 2} of {len(flops)}")
         tie_pins(arguments.netlist, arguments.output, re.escape(name), [("SI", arguments.value)])
     else:
-        flops = chain_flops(arguments.scandef, arguments.chain)
-        number, name = flops[len(flops) // 2]
-        lines = open(arguments.scandef).readlines()
-        del lines[number]
-        with open(arguments.output, "w") as edited:
-            edited.writelines(lines)
-        print(f"netlist_edit: {name} left out of chain {arguments.chain}, which now lists {len(flops) - 1} flops")
+        document = read_order(arguments.chain_order)
+        if arguments.command == "order-drop":
+            drop_flop(document, arguments.chain)
+        else:
+            swap_flops(document, arguments.chain)
+        write_order(document, arguments.output)
 
 
 if __name__ == "__main__":

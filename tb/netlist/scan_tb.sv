@@ -8,6 +8,7 @@ module netlist_scan_tb;
   localparam int MARGIN = 256;
   localparam int CYCLE_LIMIT = 16384;
   localparam int MIN_COMPARED = 64;
+  localparam int SNAPSHOTS = 32;
   localparam real HALF_PERIOD = 5.0;
   localparam real SAMPLE_LEAD = 1.0;
 
@@ -76,13 +77,23 @@ module netlist_scan_tb;
     .scan_out(scan_out)
   );
 
-  // Chains from the ScanDEF: bit 31 inverting, bits 30:0 flops
+  // Flop outputs named in the chain-order file
+  `include "scan_flops.svh"
+
+  // Chains from the chain-order file: bit 31 inverting, bits 30:0 flops
   logic [31:0] chain_words [CHAINS];
   int length [CHAINS];
   bit inverting [CHAINS];
 
   logic [CHAINS-1:0] driven [CYCLE_LIMIT];
   logic [CHAINS-1:0] seen [CYCLE_LIMIT];
+
+  // Flops: bit 31 inverted from scan_in, bits 23:16 chain, bits 15:0 position
+  logic [31:0] flop_words [FLOPS];
+  logic [FLOPS-1:0] state_n [SNAPSHOTS];
+  int flop_errors [CHAINS];
+  int flop_unknown [CHAINS];
+  int first_flop_error [CHAINS];
   int cycles = 0;
   int error_count = 0;
 
@@ -136,6 +147,10 @@ module netlist_scan_tb;
 
   initial begin : main
     string chain_file;
+    string flop_file;
+    int chain_of;
+    int position;
+    int cycle;
     int longest;
     int unknown;
     int mismatch;
@@ -148,6 +163,9 @@ module netlist_scan_tb;
 
     if (!$value$plusargs("chains=%s", chain_file)) begin
       abort_run("no +chains=<file> given");
+    end
+    if (!$value$plusargs("flops=%s", flop_file)) begin
+      abort_run("no +flops=<file> given");
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
       chain_words[chain] = 'x;
@@ -168,6 +186,16 @@ module netlist_scan_tb;
     if (cycles > CYCLE_LIMIT) begin
       abort_run($sformatf("longest chain %0d flops exceeds the bench limit", longest));
     end
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      flop_words[flop] = 'x;
+    end
+    $readmemh(flop_file, flop_words);
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      if ((^flop_words[flop]) === 1'bx || int'(flop_words[flop][23:16]) >= CHAINS
+          || int'(flop_words[flop][15:0]) >= length[flop_words[flop][23:16]]) begin
+        abort_run($sformatf("%s gives no chain position for flop %0d", flop_file, flop));
+      end
+    end
 
     // Shift mode, TAP held in reset
     scan_en = 1'b1;
@@ -175,7 +203,7 @@ module netlist_scan_tb;
     #(HALF_PERIOD);
 
     // Inputs change on the falling edge, outputs are sampled just before it
-    for (int cycle = 0; cycle < cycles; cycle++) begin
+    for (cycle = 0; cycle < cycles; cycle++) begin
       driven[cycle] = random_word();
       scan_in = driven[cycle];
       #(HALF_PERIOD);
@@ -183,11 +211,40 @@ module netlist_scan_tb;
       pclk = 1'b1;
       #(HALF_PERIOD - SAMPLE_LEAD);
       seen[cycle] = scan_out;
+      if (cycle >= cycles - SNAPSHOTS) begin
+        state_n[cycle - cycles + SNAPSHOTS] = flop_state_n;
+      end
       #(SAMPLE_LEAD);
       clk = 1'b0;
       pclk = 1'b0;
     end
     $display("%0d shift cycles at 100 MHz, %0d past the longest chain", cycles, MARGIN);
+
+    // Flop at position p holds the bit driven p cycles before, and QN gives its inverse
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      flop_errors[chain] = 0;
+      flop_unknown[chain] = 0;
+      first_flop_error[chain] = -1;
+    end
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      chain_of = int'(flop_words[flop][23:16]);
+      position = int'(flop_words[flop][15:0]);
+      for (int snapshot = 0; snapshot < SNAPSHOTS; snapshot++) begin
+        cycle = cycles - SNAPSHOTS + snapshot;
+        expected = !(driven[cycle - position][chain_of] ^ flop_words[flop][31]);
+        value = state_n[snapshot][flop];
+        if (value !== 1'b0 && value !== 1'b1) begin
+          flop_unknown[chain_of]++;
+        end
+        if (value !== expected) begin
+          if (first_flop_error[chain_of] < 0 || position < first_flop_error[chain_of]) begin
+            first_flop_error[chain_of] = position;
+          end
+          flop_errors[chain_of]++;
+          break;
+        end
+      end
+    end
 
     // After L edges scan_out repeats scan_in, inverted for an odd count of QN outputs
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -211,11 +268,11 @@ module netlist_scan_tb;
       found_inverting = found_word[31];
 
       if (found > 0) begin
-        $display("chain %2d: ScanDEF %0d flops %s, seen %0d flops %s, %0d bits compared",
+        $display("chain %2d: file %0d flops %s, seen %0d flops %s, %0d bits compared, %0d flops in place",
                  chain, length[chain], polarity_name(inverting[chain]), found, polarity_name(found_inverting),
-                 cycles - length[chain] + 1);
+                 cycles - length[chain] + 1, length[chain] - flop_errors[chain]);
       end else begin
-        $display("chain %2d: ScanDEF %0d flops %s, seen no delay at which scan_out[%0d] repeats scan_in[%0d]",
+        $display("chain %2d: file %0d flops %s, seen no delay at which scan_out[%0d] repeats scan_in[%0d]",
                  chain, length[chain], polarity_name(inverting[chain]), chain, chain);
       end
       if (unknown > 0) begin
@@ -229,12 +286,17 @@ module netlist_scan_tb;
       if (found == 0) begin
         $display("ERROR chain %0d: no length seen", chain);
       end else if (found != length[chain]) begin
-        $display("ERROR chain %0d: length seen %0d, ScanDEF %0d", chain, found, length[chain]);
+        $display("ERROR chain %0d: length seen %0d, file %0d", chain, found, length[chain]);
       end else if (found_inverting != inverting[chain]) begin
-        $display("ERROR chain %0d: polarity seen %s, ScanDEF %s",
+        $display("ERROR chain %0d: polarity seen %s, file %s",
                  chain, polarity_name(found_inverting), polarity_name(inverting[chain]));
       end
-      if (unknown > 0 || mismatch > 0 || found != length[chain] || found_inverting != inverting[chain]) begin
+      if (flop_errors[chain] > 0) begin
+        $display("ERROR chain %0d: %0d flops hold other bits than their file position gives (%0d of them unknown), first at position %0d",
+                 chain, flop_errors[chain], flop_unknown[chain], first_flop_error[chain]);
+      end
+      if (unknown > 0 || mismatch > 0 || found != length[chain] || found_inverting != inverting[chain]
+          || flop_errors[chain] > 0) begin
         error_count++;
       end
     end
