@@ -6,24 +6,18 @@ module netlist_bist_tb;
 
   import bench_faults::*;
 
-  // Clocks in ns, with the phases of the top-level testbench
-  localparam real CLK_PERIOD = 0.88889;
+  // Opcodes, TCK vectors and status fields from the TAP map
+  `include "tap_map.svh"
+
+  // Clocks in ns at the map's frequencies, with the phases of the top-level testbench
+  localparam real CLK_PERIOD = TAP_CLK_PERIOD;
   localparam real PCLK_PERIOD = 10.0;
-  localparam real TCK_PERIOD = 40.0;
+  localparam real TCK_PERIOD = TAP_TCK_PERIOD;
   localparam real CLK_START = 1.137;
   localparam real PCLK_START = 2.291;
   localparam real TCK_START = 3.713;
   localparam real RESET_SKEW = 0.100;
-
-  // Test access port
-  localparam logic [3:0] IR_IDCODE = 4'b0001;
-  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
-  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
-  localparam logic [3:0] IR_CAPTURE = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h0BEA_5001;
-  localparam logic [11:0] BIST_PASSED = 12'h003;
   localparam logic [8:0] STUCK_VALUES = 9'b010_101_010;
-  localparam int POLL_LIMIT = 64;
 
   // Ports, stream and APB idle
   logic clk = 1'b0;
@@ -129,70 +123,30 @@ module netlist_bist_tb;
     $display("[%0.3f ns] ERROR %s: %s", $realtime, run_name, message);
   endfunction
 
-  // TMS and TDI change on the falling edge, TDO is taken on the rising edge
-  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
-    @(negedge tck);
-    tap_tms = tms;
-    tap_tdi = tdi;
-    @(posedge tck);
-    tdo = tap_tdo;
+  // TDO of one step against the map, and the bits that it shifted out
+  logic [31:0] shifted;
+  logic [31:0] shifted_expected;
+  int shift_count;
+  int cycle_count;
+  int differing;
+  int first_difference;
+
+  task automatic step_begin();
+    shifted = '0;
+    shifted_expected = '0;
+    shift_count = 0;
+    cycle_count = 0;
+    differing = 0;
+    first_difference = -1;
   endtask
 
-  task automatic tap_move(input bit tms);
-    bit unused;
-    tap_step(tms, 1'b0, unused);
-  endtask
-
-  task automatic tap_shift(input logic [31:0] data, input int length, output logic [31:0] captured);
-    bit tdo;
-    captured = '0;
-    for (int index = 0; index < length; index++) begin
-      tap_step(index == length - 1, data[index], tdo);
-      captured[index] = tdo;
+  task automatic step_end(input int step);
+    if (differing > 0) begin
+      fail($sformatf("step %0d (%s): TDO differs from the map in %0d of %0d TCK cycles, first at cycle %0d, shifted out 0x%0h, expected 0x%0h",
+                     step, tap_step_name(step), differing, cycle_count, first_difference, shifted, shifted_expected));
+    end else if (shift_count > 0) begin
+      $display("- step %0d (%s): 0x%0h", step, tap_step_name(step), shifted);
     end
-  endtask
-
-  // From Run-Test/Idle back to Run-Test/Idle
-  task automatic tap_instruction(input logic [3:0] instruction);
-    logic [31:0] captured;
-    tap_move(1'b1);
-    tap_move(1'b1);
-    tap_move(1'b0);
-    tap_move(1'b0);
-    tap_shift({28'h0, instruction}, 4, captured);
-    tap_move(1'b1);
-    tap_move(1'b0);
-    if (captured[3:0] !== IR_CAPTURE) begin
-      fail($sformatf("instruction register captured %04b, expected %04b", captured[3:0], IR_CAPTURE));
-    end
-  endtask
-
-  task automatic tap_data(input logic [31:0] data, input int length, output logic [31:0] captured);
-    tap_move(1'b1);
-    tap_move(1'b0);
-    tap_move(1'b0);
-    tap_shift(data, length, captured);
-    tap_move(1'b1);
-    tap_move(1'b0);
-  endtask
-
-  // Polls BIST_STATUS until done; it reads zero before
-  task automatic bist_poll(output logic [11:0] status, output int polls);
-    logic [31:0] captured;
-    polls = 0;
-    status = '0;
-    while (polls < POLL_LIMIT) begin
-      tap_data(32'h0, 12, captured);
-      status = captured[11:0];
-      polls++;
-      if (status[0] === 1'b1) begin
-        return;
-      end
-      if (status !== 12'h000) begin
-        fail($sformatf("BIST_STATUS 0x%03h before done, expected zero", status));
-      end
-    end
-    fail($sformatf("BIST not done after %0d polls of BIST_STATUS", POLL_LIMIT));
   endtask
 
   // Stuck-at cell of one macro, placed as in the top-level testbench
@@ -209,11 +163,15 @@ module netlist_bist_tb;
 
   initial begin : main
     int fault;
-    int polls;
+    int step;
+    int result_bit;
+    logic [15:0] word;
+    logic [31:0] result;
+    logic [31:0] status;
+    logic expected;
+    logic tdo;
     real start_time;
-    logic [31:0] captured;
-    logic [11:0] status;
-    logic [11:0] expected;
+    real read_time;
 
     if (!$value$plusargs("fault=%d", fault)) begin
       fault = -1;
@@ -243,34 +201,69 @@ module netlist_bist_tb;
       fail($sformatf("macro models took fault numbers %09b, expected all nine", present));
     end
 
-    tap_move(1'b0);
-    tap_data(32'h0, 32, captured);
-    if (captured !== IDCODE_VALUE) begin
-      fail($sformatf("IDCODE 0x%08h, expected 0x%08h", captured, IDCODE_VALUE));
-    end
-
+    // A faulty run replaces the map's clean result by done, fail and its macro
+    result = '0;
     if (fault >= 0) begin
       run_name = $sformatf("macro %0d stuck", fault);
       set_fault(fault);
-      expected = {9'(1 << fault), 3'b101};
+      result[STATUS_DONE] = 1'b1;
+      result[STATUS_FAIL] = 1'b1;
+      result[STATUS_MASK + fault] = 1'b1;
       $display("%s: word %0d bit %0d stuck at %b", run_name, stuck_word[fault], stuck_bit[fault], stuck_value[fault]);
-    end else begin
-      expected = BIST_PASSED;
     end
 
-    // A rising edge of the run bit starts BIST
-    tap_instruction(IR_BIST_CTRL);
-    tap_data(32'h0, 1, captured);
-    tap_data(32'h1, 1, captured);
-    start_time = $realtime;
-    tap_instruction(IR_BIST_STATUS);
-    bist_poll(status, polls);
-    if (status !== expected) begin
-      fail($sformatf("BIST_STATUS 0x%03h (done %b pass %b fail %b macros %09b), expected 0x%03h (macros %09b)",
-                     status, status[0], status[1], status[2], status[11:3], expected, expected[11:3]));
+    // The map's sequence, one vector per TCK cycle
+    // TMS and TDI change on the falling edge, TDO is taken on the rising edge.
+    step = 0;
+    result_bit = 0;
+    start_time = 0.0;
+    read_time = 0.0;
+    step_begin();
+    for (int vector = 0; vector < TAP_VECTORS; vector++) begin
+      word = TAP_VECTOR[vector];
+      if (int'(word[15:8]) != step) begin
+        step_end(step);
+        step = int'(word[15:8]);
+        step_begin();
+      end
+      expected = word[2];
+      if (fault >= 0 && word[4]) begin
+        expected = result[result_bit];
+        result_bit++;
+      end
+      @(negedge tck);
+      tap_tms = word[0];
+      tap_tdi = word[1];
+      @(posedge tck);
+      tdo = tap_tdo;
+      if (word[3] && tdo !== expected) begin
+        differing++;
+        if (first_difference < 0) begin
+          first_difference = cycle_count;
+        end
+      end
+      if (word[5] && shift_count < 32) begin
+        shifted[shift_count] = tdo;
+        shifted_expected[shift_count] = expected;
+        shift_count++;
+      end
+      if (step == TAP_START_STEP) begin
+        start_time = $realtime;
+      end
+      if (step == TAP_RESULT_STEP && read_time == 0.0) begin
+        read_time = $realtime;
+        status = '0;
+      end
+      if (step == TAP_RESULT_STEP && word[5]) begin
+        status[shift_count - 1] = tdo;
+      end
+      cycle_count++;
     end
-    $display("%s: BIST_STATUS 0x%03h after %0d polls, %0.0f ns from the start", run_name, status, polls,
-             $realtime - start_time);
+    step_end(step);
+
+    $display("%s: BIST result 0x%03h (done %b pass %b fail %b macros %09b), captured %0.0f ns after the start",
+             run_name, status, status[STATUS_DONE], status[STATUS_PASS], status[STATUS_FAIL],
+             status[STATUS_MASK +: STATUS_MACROS], read_time + 2.0 * TCK_PERIOD - start_time);
 
     if (error_count == 0) begin
       $display("NETLIST BIST PASS: %s", run_name);

@@ -89,13 +89,18 @@ netlist-xprop: $(NETSIM_CELLS) netlist-input
 	    cat $(NETSIM_RUN)/xprop/sim.log; \
 	    [ $$status -eq 0 ] && grep -q '^NETLIST XPROP PASS' $(NETSIM_RUN)/xprop/sim.log
 
-# BIST clean, then with a stuck-at cell in each macro in turn
+# BIST through the TAP map's sequence, clean, then with a stuck-at cell in each macro in turn
+# The map is also checked against the interface specification. The runs go on when that
+# check fails, so that a bad map shows both, and the target fails on either.
 NETSIM_FAULTS = -1 0 1 2 3 4 5 6 7 8
 
 netlist-bist: $(NETSIM_CELLS) netlist-input
 	@mkdir -p $(NETSIM_RUN)/bist
-	@rm -f $(NETSIM_RUN)/bist/run_*.log
-	$(NETSIM_VERILATOR) --top-module netlist_bist_tb -Mdir $(NETSIM_RUN)/bist/obj $(NETSIM_MODELS) \
+	@rm -f $(NETSIM_RUN)/bist/run_*.log $(NETSIM_RUN)/bist/static.status
+	python3 tb/netlist/tap_map.py --map $(TAP_MAP) --interface doc/interface.rst \
+	    --include $(NETSIM_RUN)/bist/tap_map.svh; status=$$?; echo $$status > $(NETSIM_RUN)/bist/static.status; \
+	    test -f $(NETSIM_RUN)/bist/tap_map.svh || { echo "netlist-bist: no TAP sequence to run"; exit 1; }
+	$(NETSIM_VERILATOR) --top-module netlist_bist_tb -Mdir $(NETSIM_RUN)/bist/obj -I$(NETSIM_RUN)/bist $(NETSIM_MODELS) \
 	    tb/netlist/bist_tb.sv $(NETSIM_CELLS) $(NETLIST) > $(NETSIM_RUN)/bist/build.log 2>&1 \
 	    || { tail -40 $(NETSIM_RUN)/bist/build.log; exit 1; }
 	@failed=0; \
@@ -107,6 +112,8 @@ netlist-bist: $(NETSIM_CELLS) netlist-input
 	done; \
 	echo "netlist-bist: $$failed of $(words $(NETSIM_FAULTS)) runs failed"; \
 	[ $$failed -eq 0 ]
+	@[ "$$(cat $(NETSIM_RUN)/bist/static.status)" = 0 ] \
+	    || { echo "netlist-bist: $(TAP_MAP) disagrees with the interface specification"; exit 1; }
 
 # Each check on its bad input from tests/cases/netlist_*
 # The chain-order edits start from CHAIN_ORDER, so make handoff-test comes first.
