@@ -21,12 +21,14 @@ cases-check:
 
 # Sign-off checks that need only the sources
 .PHONY: function early
+FUNCTION_JOBS ?= 6
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/function
 
 # Constraints and taps on the placed database
+EARLY_JOBS ?= 8
 early: $(FLOW_RESULTS)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j 8 --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(EARLY_JOBS) --out build/signoff/early
 
 # Whole sign-off
 # The layout is rebuilt to GDS, then the command and the project's own checks run, each

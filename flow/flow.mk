@@ -12,9 +12,12 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # Extra ORFS variables for a trial run, such as another netlist or die
 FLOW_ARGS ?=
 
+# Threads of each flow session; CI runs the flow beside other checks with fewer
+FLOW_CORES ?= 8
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
-	NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
 # Stage inputs
 # ORFS decides by file dates, which a fresh checkout renews. Each stage here depends
