@@ -107,7 +107,7 @@ and east edges and from the west end of the north and south edges.
 
 Source: ``flow/pins.tcl``, read back from the DEF of run ``route-4``
 (457 signal pins). ``VDD`` and ``VSS`` are pins on M9, 45 straps each over
-the whole height of the die (see Power).
+the height of the core (see Power).
 
 Clocks
 ------
