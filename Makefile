@@ -17,7 +17,7 @@ cases:
 cases-check:
 	rm -rf build/cases
 	CASES_DIR=build/cases python3 model/gen_cases.py
-	diff -r -q tests/cases build/cases --exclude=README.rst --exclude='layout_*' --exclude='netlist_*'
+	diff -r -q tests/cases build/cases --exclude=README.rst --exclude='layout_*' --exclude='netlist_*' --exclude='handoff_*'
 
 # Sign-off checks that need only the sources
 .PHONY: function early
@@ -47,3 +47,4 @@ CI_STEPS = model-check cases-check function place check-floorplan early layout-s
 ci: $(CI_STEPS)
 
 include scripts/layout.mk
+include handoff/handoff.mk
