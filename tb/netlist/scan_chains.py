@@ -145,7 +145,8 @@ def main():
     for difference in differences[:40]:
         print(f"scan_chains: ERROR {difference}")
     if differences:
-        print(f"scan_chains: the chain-order file disagrees with {arguments.netlist} in {len(differences)} places")
+        print(f"scan_chains: the chain-order file disagrees with {arguments.netlist} "
+              f"({len(differences)} finding{'' if len(differences) == 1 else 's'})")
         return 1
     print(f"scan_chains: the chain-order file agrees with the chains traced in {arguments.netlist}")
     return 0
