@@ -18,30 +18,42 @@ run replaces the figures one table at a time.
 Hand-off
 --------
 
-``make final`` writes the layout's views into
-``build/flow/results/asap7/beam_selector/base``.
+``make handoff`` writes the views that the chip takes into
+``build/handoff``, from the final database of ``make final``, and ``make
+handoff-check`` reads each of them back. The LEF abstract and the timing
+models are committed in ``views/`` as well, whose README says how they are
+made and checked.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-   * - layout
-     - ``6_final.gds``, ``6_final.def``, ``6_final.odb``
+     - file in ``build/handoff``
+   * - layout with fill
+     - ``gds/beam_selector.gds``
+   * - abstract
+     - ``lef/beam_selector.lef``
    * - netlist
-     - ``6_final.v``
+     - ``verilog/beam_selector.v`` without fill, decap and tap cells,
+       ``verilog/beam_selector_physical.v`` with every cell and its supplies
    * - parasitics
-     - ``6_final.spef``
-   * - constraints by mode
-     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``,
-       ``bist.sdc``, which source the files by clock and interface
-   * - scan chain order
-     - ``scan_chains.def`` beside the database, kept for ``route-4`` in
-       ``runs/scan_chains.def``
+     - ``spef/beam_selector_CORNER.spef``
+   * - constraints as applied
+     - ``sdc/beam_selector_MODE_CORNER.sdc`` for ``func``, ``shift``,
+       ``capture`` and ``bist``
+   * - timing models
+     - ``lib/beam_selector_MODE_CORNER.lib`` for ``func``, ``shift`` and
+       ``capture``
+   * - scan chain order and TAP map
+     - ``test/scan_chains.json``, ``test/tap_map.json``
    * - instruction map of the test port
      - interface specification, Test access port
 
-No abstract LEF or Liberty model of the block is built yet.
+The corners are ``slow``, ``typical`` and ``fast``. The constraints by mode
+are written in ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc`` and
+``bist.sdc``. Their port budgets count from the register nearest the mean
+clock arrival, which differs between corners, so the applied constraints
+come as one file for each mode and corner.
 
 Pins
 ----
@@ -577,7 +589,10 @@ Not checked:
 - the block with the chip's real drivers, loads and clock tree (the
   analysis assumes a ``BUFx2`` driver, 10 fF loads and clocks that arrive
   at the pins with no latency)
-- an abstract LEF or a Liberty model of the block, which is not built
+- the timing models with the 5% derates of sign-off, which OpenSTA leaves
+  out of a model (the chip adds that margin for the block's inside), and
+  the abstract and models of the final run (those in ``views/`` are of
+  run ``route-4``)
 - drop with the bumps, the package or the chip's grid, dynamic drop and
   electromigration
 - crosstalk on signal wires

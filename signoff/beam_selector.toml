@@ -52,3 +52,12 @@ to_ns = "power_to_ns"
 # layout's power run)
 macro_mw.fakeram7_64x256 = 1.24
 macro_mw.fakeram_256x128 = 2.78
+
+# Hand-off views: make handoff builds them and make handoff-commit copies them to views/
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/lef/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/lib/*.lib"
