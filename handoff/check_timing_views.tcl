@@ -48,7 +48,7 @@ foreach line [lrange [split $annotation \n] 1 end] {
     set driver [get_pins -quiet $name]
     set net [get_nets -quiet -of_objects $driver]
   }
-  if {![llength $driver] || ([llength $net]
+  if {![llength $driver] || ($net ni {"" NULL}
       && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
          + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
     puts "  no parasitics: $name"
