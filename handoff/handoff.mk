@@ -76,12 +76,12 @@ HANDOFF_LIBERTY = $(HANDOFF_WORK)/liberty
 HANDOFF_KIT_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_SEQUENTIAL = $(patsubst $(HANDOFF_KIT_LIBERTY)/%,$(HANDOFF_LIBERTY)/%, \
 	$(wildcard $(HANDOFF_KIT_LIBERTY)/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib))
-CLOCK_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
+HANDOFF_CLOCK_GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
 
 $(HANDOFF_LIBERTY)/%.lib: $(HANDOFF_KIT_LIBERTY)/%.lib
 	@mkdir -p $(@D)
-	@grep -q '$(CLOCK_GATE_CONDITION)' $< || { echo "FAIL: $< has no clock gate condition"; exit 1; }
-	sed 's/^ *$(CLOCK_GATE_CONDITION)$$//' $< > $@
+	@grep -q '$(HANDOFF_CLOCK_GATE_CONDITION)' $< || { echo "FAIL: $< has no clock gate condition"; exit 1; }
+	sed 's/^ *$(HANDOFF_CLOCK_GATE_CONDITION)$$//' $< > $@
 
 # Timing models and constraints
 # One session for each mode and corner writes the constraints as applied and the model,
