@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include tb/netlist/netlist.mk
+include tb/formal/formal.mk
 
 SIGNOFF_CONFIG = signoff/beam_selector.toml
 

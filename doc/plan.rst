@@ -700,3 +700,59 @@ The specification estimates 2.5 mW for each row SRAM and 3 mW for each
 average SRAM, since the SRAM views carry no such figure. The power analysis
 adds to each macro that estimate less the power that its Liberty view
 already gives at the workload.
+
+Verification
+------------
+
+The self-checking testbench ``beam_selector_tb`` drives the cases that the
+reference model writes and compares every report beat with the model's.
+Sign-off runs each of its runs on the RTL, for coverage and for mutants.
+
+Mutants that no test reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four mutants of the sign-off draw survive every run. Three of them change no
+output, and ``make formal-mutants`` proves this for two. Each proof builds the
+mutant from the RTL, keeps the units named below, cuts every other unit at its
+pins (its outputs are free inputs shared by both designs, its inputs are
+compared in every cycle), leaves the SRAM contents free, and lets ABC's PDR
+show from a start of zeros that no input sequence, resets included, makes
+the two designs differ. ``make formal-selftest`` runs the same proof on
+mutant 16, which the bench catches, and must find the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result
+   * - 95
+     - ``topk.band_depth_m1_q`` loaded from the candidates that are not a
+       band's first
+     - proved equivalent (``averager`` and ``topk``). Every candidate of a
+       band carries the depth taken at the band's start, and the next band
+       starts only after the merge has read it.
+   * - 100
+     - ``check_q`` of average SRAM 0 left out of ``rst_n``
+     - proved equivalent (``averager`` with average SRAM 0, ``bist``). A
+       stale check bit leaves the wrapper's error output within five
+       ``clk`` edges of the reset, and the controller, which ignores errors
+       outside March C-, takes at least six edges after the reset to start
+       it.
+   * - 96
+     - the read register of average SRAM 0 loaded in every cycle
+     - not proved. The macro output changes only on a read, so the
+       register differs only after a read that ``rst_n`` cut, and the
+       averager reloads it before it uses it. With the update units in its
+       cone, the proof found no invariant in 15 minutes.
+   * - 10
+     - ``bist_fail`` high in the flush cycles at the end of BIST
+     - neither caught nor proved. BIST_STATUS shows the fail bit only while
+       the synchronized ``done`` is high and no start is pending, and
+       ``done`` is low from the start of a run to the end of its flush. With
+       the core clock running, ``done`` has fallen in ``tck`` some 3,000
+       cycles before the flush. Only a core clock stopped while the TAP
+       selects BIST_STATUS would let a capture fall in the flush, and there
+       the design itself reads done during a run, so no test from the
+       specifications can tell the two apart. A proof with free clocks
+       would find that sequence.

@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+"""Equivalence proof of one sign-off mutant against the design (Yosys and ABC pdr)."""
+
+import argparse
+import json
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+MODELS = ROOT / "tb/formal/formal_models.sv"
+
+# Each mutant is rebuilt from its sign-off description as a text change of one
+# RTL file. Where the module has several instances, only the named instance's
+# module is taken from the changed source. The proof keeps the named units and
+# cuts every other one at its pins, so their outputs are free inputs shared by
+# both designs and their inputs are compared in every cycle. Every unit kept
+# runs on clk alone, so each clock gate becomes an enable and one step of the
+# proof is one clk cycle. Mutant 16 is caught by the bench and serves as the
+# case that the proof must fail.
+MUTANTS = {
+    "95": {
+        "what": "averager.cand_first inverted in 'cand_valid && cand_first', in the logic of topk.band_depth_m1_q",
+        "file": "rtl/topk_select.sv",
+        "old": "    if (cand_valid && cand_first) begin\n"
+               "      band_ue_q <= cand_ue;\n"
+               "      band_depth_m1_q <= cand_depth_m1;\n"
+               "    end\n",
+        "new": "    if (cand_valid && cand_first) begin\n"
+               "      band_ue_q <= cand_ue;\n"
+               "    end\n"
+               "    if (cand_valid && !cand_first) begin\n"
+               "      band_depth_m1_q <= cand_depth_m1;\n"
+               "    end\n",
+        "instance": "topk_select$beam_selector.topk",
+        "keep": ["averager", "topk"],
+        "cut": ["averager.g_update", "averager.g_sram"],
+    },
+    "96": {
+        "what": "averager.g_sram[0].memory.read_q stuck at 1",
+        "file": "rtl/average_sram.sv",
+        "old": "    .enable      (read_q),\n",
+        "new": "    .enable      (1'b1),\n",
+        "instance": "average_sram$beam_selector.averager.g_sram[0].memory",
+        "keep": ["averager", "topk"],
+        "cut": ["averager.g_sram[1]", "averager.g_sram[2]"],
+    },
+    "100": {
+        "what": "averager.g_sram[0].memory.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of check_q",
+        "file": "rtl/average_sram.sv",
+        "old": "      check_q <= '0;\n",
+        "new": "      check_q <= {check_q[1:0], bist_active && bist_ce && !bist_we && bist_check};\n",
+        "instance": "average_sram$beam_selector.averager.g_sram[0].memory",
+        "keep": ["averager", "bist"],
+        "cut": ["averager.g_update", "averager.g_sram[1]", "averager.g_sram[2]"],
+    },
+    "16": {
+        "what": "the value after 'if (!rst_n) begin' stuck at 0, in the logic of averager.g_sram[1].memory.check_compare_q",
+        "file": "rtl/average_sram.sv",
+        "old": "      check_compare_q <= check_q[2];\n",
+        "new": "      check_compare_q <= 1'b0;\n",
+        "instance": "average_sram$beam_selector.averager.g_sram[1].memory",
+        "keep": ["averager", "bist"],
+        "cut": ["averager.g_update", "averager.g_sram[0]", "averager.g_sram[2]"],
+    },
+}
+
+
+def design_files():
+    return json.loads((ROOT / "design.json").read_text())["files"]
+
+
+def pattern(name):
+    # Brackets in an instance path are glob classes in a Yosys selection
+    return name.replace("[", "?").replace("]", "?")
+
+
+def cut_script(mutant, top):
+    lines = [
+        "proc",
+        "setattr -mod -set keep_hierarchy 1 A:top %n",
+    ]
+    for path in mutant["keep"]:
+        lines.append(f"setattr -mod -unset keep_hierarchy *$beam_selector.{pattern(path)} *$beam_selector.{pattern(path)}.*")
+    for path in mutant["cut"]:
+        lines.append(f"setattr -mod -set keep_hierarchy 1 *$beam_selector.{pattern(path)}*")
+    lines += [
+        "flatten",
+        "memory -nomap",
+        "memory_map",
+        "expose -evert beam_selector/c:* beam_selector/t:$* %d",
+        "opt_clean",
+        f"rename beam_selector {top}",
+    ]
+    return lines
+
+
+def write_miter(mutant, folder):
+    files = design_files()
+    original = ROOT / mutant["file"]
+    text = original.read_text()
+    if text.count(mutant["old"]) != 1:
+        sys.exit(f"mutant_proof: the text to change is not found once in {mutant['file']}")
+    mutated = folder / "mutated" / original.name
+    mutated.parent.mkdir(parents=True, exist_ok=True)
+    mutated.write_text(text.replace(mutant["old"], mutant["new"]))
+
+    read = "read_slang --best-effort-hierarchy --ignore-assertions --top beam_selector"
+    gold_files = " ".join(str(ROOT / name) for name in files)
+    gate_files = " ".join(str(mutated) if name == mutant["file"] else str(ROOT / name) for name in files)
+    instance = pattern(mutant["instance"])
+    lines = [
+        f"{read} {gold_files} {MODELS}",
+        "hierarchy -top beam_selector",
+        "design -save gold_rtl",
+        "design -reset",
+        f"{read} {gate_files} {MODELS}",
+        "hierarchy -top beam_selector",
+        "design -save mutated_rtl",
+        "design -load gold_rtl",
+        f"delete {instance}",
+        f"design -copy-from mutated_rtl {instance}",
+        "hierarchy -top beam_selector",
+        "design -save gate_rtl",
+        "design -load gold_rtl",
+        *cut_script(mutant, "gold"),
+        "design -save gold_cut",
+        "design -load gate_rtl",
+        *cut_script(mutant, "gate"),
+        "design -copy-from gold_cut gold",
+        "miter -equiv -flatten -make_assert gold gate miter",
+        "hierarchy -top miter",
+        "flatten",
+        "formalff -declockgate",
+        "formalff -clk2ff",
+        "techmap",
+        "opt -fast",
+        "setundef -zero -init",
+        "setundef -zero",
+        "select -assert-none t:$anyinit t:$_DLATCH_* t:$dlatch",
+        "check -assert",
+        "stat",
+        "aigmap",
+        "opt_clean",
+        f"write_aiger -zinit {folder / 'miter.aig'}",
+    ]
+    (folder / "miter.ys").write_text("\n".join(lines) + "\n")
+    log = folder / "miter.log"
+    with log.open("w") as output:
+        result = subprocess.run(["yosys", "-s", str(folder / "miter.ys")], stdout=output, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        sys.exit(f"mutant_proof: the miter was not built, see {log}")
+    if "Removing cell" not in log.read_text():
+        sys.exit(f"mutant_proof: no unit was cut, see {log}")
+
+
+# Sequential and latch correspondence merge what the two designs share, then
+# PDR looks for an inductive invariant that keeps the miter output low.
+ABC_SCRIPT = "read_aiger miter.aig; strash; &get; &scorr; &put; pdr"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("number", choices=sorted(MUTANTS))
+    parser.add_argument("--expect", choices=["equivalent", "differs"], required=True)
+    parser.add_argument("--out", default="build/formal")
+    parser.add_argument("--timeout", type=int, default=1200)
+    arguments = parser.parse_args()
+
+    mutant = MUTANTS[arguments.number]
+    folder = (ROOT / arguments.out / f"mutant{arguments.number}").resolve()
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    print(f"mutant {arguments.number}: {mutant['what']}")
+    print(f"units kept: {', '.join(mutant['keep'])}; cut: {', '.join(mutant['cut']) or 'none'}; log in {folder}")
+
+    write_miter(mutant, folder)
+    log = folder / "abc.log"
+    try:
+        with log.open("w") as output:
+            subprocess.run(["yosys-abc", "-c", ABC_SCRIPT], cwd=folder, stdout=output, stderr=subprocess.STDOUT,
+                           timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        sys.exit(f"mutant {arguments.number}: no verdict within {arguments.timeout} s, see {log}")
+    text = log.read_text()
+    if "Property proved" in text:
+        verdict = "equivalent"
+    elif re.search(r"Output 0 .*was asserted in frame", text):
+        verdict = "differs"
+    else:
+        sys.exit(f"mutant {arguments.number}: ABC gave no verdict, see {log}")
+    print(f"mutant {arguments.number}: {verdict}, expected {arguments.expect}")
+    for line in text.splitlines():
+        if "Property proved" in line or "was asserted" in line:
+            print(line.strip())
+    sys.exit(0 if verdict == arguments.expect else 1)
+
+
+if __name__ == "__main__":
+    main()
