@@ -32,12 +32,15 @@ early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(EARLY_JOBS) --out build/signoff/early
 
 # Whole sign-off
-# The layout is rebuilt to GDS, then the command and the project's own checks run, each
-# to its end, and the target fails if any of them fails.
+# The layout is rebuilt to GDS and its hand-off views are written, since sign-off compares
+# them with the committed ones and the netlist simulations read the chain order. Then
+# the command and the project's own checks run, each to its end, and the target fails if
+# any of them fails.
 OWN_CHECKS = netlist-scan netlist-xprop netlist-bist chain-balance slvt-share utilization clock-tree
 .PHONY: signoff
 signoff: $(FLOW_RESULTS)/6_final.odb
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status

@@ -352,6 +352,139 @@ dict for {gate late} $targets {
   }
 }
 
+# Sample port registers
+# The sample port's budgets count from the mean arrival over every register, and its
+# paths split from the reference register's at the clock port, so the 5% derates
+# cost the window about a tenth of the insertion delay on each side. The builder left
+# these registers some 40 ps after the mean, so the fast corner's hold needed five
+# buffers that the slow corner's setup could not carry. Each leaf that clocks them gets
+# a twin of its own, fed from the tree level whose arrival comes nearest the mean less
+# port_advance_ps, and the port registers move to it.
+set port_advance_ps 10.0
+set all_arrivals {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [balance_root [$clock_pin getNet]] ne "clk"} {
+    continue
+  }
+  set arrival [balance_arrival "[$inst getName]/CLK"]
+  if {$arrival ne ""} {
+    lappend all_arrivals $arrival
+  }
+}
+set register_mean [balance_mean $all_arrivals]
+
+set port_leaves [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match s_axis_t* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$master isSequential]} {
+        set clock_pin [$inst findITerm CLK]
+        set leaf [balance_driver [$clock_pin getNet]]
+        if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+          dict set port_leaves $leaf $clock_pin 1
+        }
+      }
+    }
+  }
+}
+
+set port_target [expr {$register_mean - $port_advance_ps}]
+set twins 0
+set port_registers 0
+dict for {leaf pins} $port_leaves {
+  set pins [dict keys $pins]
+  set arrivals {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lappend arrivals [balance_arrival "[[$pin getInst] getName]/CLK"]
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set group_arrival [balance_mean $arrivals]
+  set leaf_input [balance_arrival "[$leaf getName]/A"]
+  set net [[$leaf findITerm A] getNet]
+  set best_net $net
+  set best_estimate $group_arrival
+  while 1 {
+    set driver [balance_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set upstream [balance_driver $net]
+    if {$upstream eq "NULL"} {
+      break
+    }
+    set estimate [expr {$group_arrival - ($leaf_input - [balance_arrival "[$upstream getName]/Y"])}]
+    if {abs($estimate - $port_target) < abs($best_estimate - $port_target)} {
+      set best_net $net
+      set best_estimate $estimate
+    }
+  }
+  set twin [odb::dbInst_create $block [$leaf getMaster] "port_clock_buffer_$twins"]
+  set output [odb::dbNet_create $block "port_clock_$twins"]
+  $output setSigType CLOCK
+  [$twin findITerm A] connect $best_net
+  [$twin findITerm Y] connect $output
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $output
+  }
+  set count [llength $pins]
+  set box [$twin getBBox]
+  $twin setLocation [expr {$sum_x / $count - [$box getDX] / 2}] [expr {$sum_y / $count - [$box getDY] / 2}]
+  $twin setPlacementStatus PLACED
+  utl::report [format "Clock balance: %d port registers of %s, %.1f ps from the register mean, to a twin on %s, estimated %.1f ps" \
+    $count [$leaf getName] [expr {$group_arrival - $register_mean}] [$best_net getName] [expr {$best_estimate - $register_mean}]]
+
+  # A leaf left with only its dummy loads goes
+  set loads 0
+  set dummies {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    set leaf_net [[$leaf findITerm Y] getNet]
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    set input [[$leaf findITerm A] getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+    lappend emptied $input
+  }
+  incr twins
+  incr port_registers $count
+}
+utl::report [format "Clock balance: register mean %.1f ps, %d sample port registers on %d twin leaves" \
+  $register_mean $port_registers $twins]
+
 # Tree buffers that lost their last load
 set removed 0
 foreach net $emptied {

@@ -6,9 +6,6 @@
 # them in a second session.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
-set ::clock_tree_built 1
-source $::env(BEAM_SDC_FILE)
-set_propagated_clock [all_clocks]
 
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
@@ -40,7 +37,23 @@ proc eco_pins {block} {
   return $pins
 }
 
+# The port delays count from the register nearest the mean arrival at each corner,
+# chosen when the constraints are read. Read before the parasitics, as in run
+# route-4, they counted from an averager register 18 ps ahead of the routed mean at
+# the slow corner and 12 ps at the fast one, so this session read the sample port's
+# setup 16.5 ps better and its hold that much worse than sign-off. So the
+# constraints come after the extraction, and the SPEF is read once more for the
+# loads that they set.
 eco_extract
+set ::clock_tree_built 1
+source $::env(BEAM_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+foreach label [array names ::clock_arrival::chosen] {
+  utl::report "ECO: ports count from $label"
+}
 lassign [eco_slack] setup hold
 utl::report [format "ECO: routed slack before, setup %.1f ps, hold %.1f ps" $setup $hold]
 
@@ -57,6 +70,11 @@ if {$setup < 0 || $hold < 0} {
 
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
+
+  # Sample port hold, left 15 ps short of the margin at the tree stage
+  source [file join [file dirname [info script]] port_hold.tcl]
+  set added [port_hold_insert $block 10.0 eco_port_hold]
+  utl::report "ECO: $added SLVT buffers at the sample port"
 
   # Gate branch delays
   # A clock gate branch is balanced on its mean arrival, but after routing some

@@ -33,10 +33,10 @@ macros_inputs = flow/macros.tcl
 taps_inputs = flow/taps.tcl
 pdn_inputs = flow/pdn.tcl
 place_inputs =
-cts_inputs = flow/pre_cts.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/clock_balance.tcl flow/post_cts.tcl
+cts_inputs = flow/pre_cts.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/port_hold.tcl flow/post_cts.tcl
 grt_inputs = flow/post_grt.tcl
 route_inputs =
-eco_inputs = flow/eco.tcl flow/eco_route.tcl
+eco_inputs = flow/eco.tcl flow/eco_route.tcl flow/port_hold.tcl
 final_inputs = flow/final_rc.tcl
 
 $(FLOW_STAMPS)/%.digest: FORCE

@@ -11,15 +11,26 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# The port delays count from the register nearest the mean arrival, which is chosen
+# when the constraints are read, so the parasitics come first. A load set by the
+# constraints is timed only once the parasitics are read again.
+proc port_clock_parasitics {} {
+  if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(CHECK_SPEF)
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+port_clock_parasitics
 set ::clock_tree_built 1
 source $::env(BEAM_SDC_FILE)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(CHECK_SPEF)
-  }
-} else {
-  estimate_parasitics -placement
+port_clock_parasitics
+foreach label [array names ::clock_arrival::chosen] {
+  puts "Reference register: $label"
 }
 
 set pins {}

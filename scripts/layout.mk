@@ -27,7 +27,7 @@ LAYOUT_OPENROAD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_CHECKS)/orfs) \
 	LOG_DIR=$(abspath $(LAYOUT_CHECKS)/logs) NUM_CORES=4 run
 
-.PHONY: chain-balance slvt-share utilization clock-tree layout-selftest units-picture
+.PHONY: chain-balance slvt-share utilization clock-tree layout-selftest units-picture hold-buffers
 
 chain-balance:
 	python3 scripts/chain_balance.py $(SCAN_DEF) $(CHAIN_DESIGN)
@@ -35,6 +35,12 @@ chain-balance:
 slvt-share:
 	$(LAYOUT_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share \
 	    LAYOUT_DB=$(LAYOUT_ODB)
+
+# Hold buffers by source and load, a report that judges nothing
+HOLD_ODB ?= $(LAYOUT_ODB)
+hold-buffers:
+	$(LAYOUT_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers \
+	    HOLD_ODB=$(abspath $(HOLD_ODB))
 
 utilization:
 	@status=0; \
