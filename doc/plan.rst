@@ -705,8 +705,86 @@ Verification
 ------------
 
 The self-checking testbench ``beam_selector_tb`` drives the cases that the
-reference model writes and compares every report beat with the model's.
-Sign-off runs each of its runs on the RTL, for coverage and for mutants.
+reference model writes and compares every report beat with the model's. Its
+runs are the twelve of ``design.json`` and the four under ``[[extra_bench]]``
+in ``signoff/beam_selector.toml``. Sign-off's bench check runs the twelve,
+and its coverage and mutant checks run all sixteen, each of which must pass
+with no mutant in. At a release only the twelve count.
+
+Reset tests
+~~~~~~~~~~~
+
+The requirements ask for the reset tests below. Each run checks its outcome
+at the ports: TREADY, TVALID and PREADY while a reset is asserted, the
+registers, IDCODE, the run bit and BIST_STATUS afterwards, and every report
+beat against the model. The minimum lengths are those of the interface
+specification (16 ``clk`` cycles, 4 ``pclk`` cycles and 10 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - what the run does
+   * - ``rst_n`` alone in traffic
+     - ``reset_core``
+     - ``rst_n`` for 16 cycles at each beat of a snapshot and at each rank of
+       a report beat. The reports restart at sequence number 0 and CONFIG
+       keeps its value.
+   * - ``presetn`` alone in traffic
+     - ``reset_apb``
+     - ``presetn`` for 4 ``pclk`` cycles in traffic, and while the core runs
+       another CONFIG. The band in progress keeps its configuration and the
+       next one runs the reset value.
+   * - ``trst_n`` alone in traffic
+     - ``reset_tap``
+     - ``trst_n`` for 10 ns with traffic and the run bit high. IDCODE is
+       selected, the run bit is low and the BIST status is kept.
+   * - access in the first cycle after ``rst_n``
+     - ``reset_first``
+     - the beat that waits when TREADY first rises after ``rst_n`` is taken
+       in that cycle
+   * - access in the first cycle after ``presetn``
+     - ``reset_first``, ``reset_apb``
+     - a read of CONFIG whose setup phase is the first whole ``pclk`` cycle
+       after the release, with ``presetn`` released 0.3 ns before and after
+       a ``pclk`` edge and in mid-cycle, completes with no wait state
+   * - access in the first cycle after ``trst_n``
+     - ``reset_first``
+     - the first TCK edge after the release takes TMS low to
+       Run-Test/Idle, which the IDCODE scan that follows shows
+   * - each reset alone at its minimum length
+     - ``reset_core``, ``reset_apb``, ``reset_tap``, ``reset_first``
+     - as above, each at exactly its minimum length
+   * - the resets together at their minimum length
+     - ``reset_start``
+     - the three resets fall in the same instant and each ends at its
+       minimum length
+   * - from a random start state
+     - ``reset_start``
+     - the design powers up with random register and memory contents
+       (``+verilator+rand+reset+2``) and runs before the resets. Then three
+       more rounds at random points of traffic, one with BIST running and
+       one with the TAP in Shift-DR, each with an APB access started while
+       ``presetn`` is asserted.
+   * - in each cycle of the APB-to-core transfer
+     - ``reset_config_crossing``
+     - ``rst_n`` in each of the 96 ``clk`` cycles after a CONFIG write (a
+       full round takes at most 6 ``pclk`` and 6 ``clk`` cycles, about 73
+       ``clk`` cycles), each followed by six bands of traffic. Then
+       ``presetn`` in each of the 9 ``pclk`` cycles after a write, each
+       followed by a band that must run the reset value.
+   * - in each cycle of the TAP-to-core transfer
+     - ``reset_bist_crossing``
+     - ``trst_n`` and ``rst_n`` in each of the 9 ``clk`` cycles after the
+       run bit rises. After ``trst_n`` the BIST either never starts or passes,
+       and it must start once the bit has been high for 4 cycles. After
+       ``rst_n`` BIST_STATUS reads zero and no BIST starts until the run
+       bit falls and rises again.
+   * - the resets together, at random lengths
+     - ``reset_all``
+     - the three resets overlapping at random lengths from random states in
+       traffic
 
 Mutants that no test reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,3 +61,14 @@ built = "build/handoff/lef/*.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/handoff/lib/*.lib"
+
+# Reset runs of the top bench beyond the twelve that design.json holds
+[[extra_bench]]
+top = "beam_selector_tb"
+files = ["tb/bench_faults.sv", "tb/beam_selector_tb.sv"]
+plusargs = [
+  "+test=reset_first +seed=2",
+  "+test=reset_start +seed=5 +verilator+rand+reset+2",
+  "+test=reset_config_crossing",
+  "+test=reset_bist_crossing",
+]
