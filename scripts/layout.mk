@@ -27,7 +27,7 @@ LAYOUT_OPENROAD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_CHECKS)/orfs) \
 	LOG_DIR=$(abspath $(LAYOUT_CHECKS)/logs) NUM_CORES=4 run
 
-.PHONY: chain-balance slvt-share utilization clock-tree layout-selftest units-picture hold-buffers
+.PHONY: chain-balance slvt-share utilization clock-tree layout-selftest units-picture hold-buffers clock-groups
 
 chain-balance:
 	python3 scripts/chain_balance.py $(SCAN_DEF) $(CHAIN_DESIGN)
@@ -41,6 +41,12 @@ HOLD_ODB ?= $(LAYOUT_ODB)
 hold-buffers:
 	$(LAYOUT_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers \
 	    HOLD_ODB=$(abspath $(HOLD_ODB))
+
+# Clock arrival by group at each corner on the routed layout, a report that judges nothing
+GROUPS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+clock-groups:
+	$(LAYOUT_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups \
+	    LAYOUT_DB=$(abspath $(LAYOUT_ODB)) CLOCK_SPEF=$(abspath $(GROUPS_SPEF))
 
 utilization:
 	@status=0; \
