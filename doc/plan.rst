@@ -567,6 +567,42 @@ registers.
        sums split across two cycles at bit 21 (as one cycle, synthesis
        mapped them as 713 ps of logic)
 
+The sample port has the narrowest window in the block. Its input delays
+count from a reference register at the mean clock arrival, and the port
+register's clock path parts from the reference's at the clock pin, so the
+derates apply to both whole paths: about a tenth of the insertion delay is
+lost on each side (some 50 ps of a 500 ps tree at the slow corner, 28 ps of
+280 ps at the fast one). With the port register's clock ``o`` ps after the
+mean (midway between early and late) and ``d`` the path from the pin to the
+register's D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - condition
+     - with this tree
+   * - setup, slow corner
+     - d(slow, late) <= 888.9 - 578 - 27 - 18.7 (setup) - 50 + o(slow)
+     - d <= 215 + o(slow) ps
+   * - hold, fast corner
+     - d(fast, early) >= 8 + 5 (hold) + 28 + o(fast)
+     - d >= 41 + o(fast) ps
+
+A BUFx2 in SLVT is about 2.0 times slower late at the slow corner than early
+at the fast one (2.4 in RVT, from the tree-stage reports), and the input
+buffer adds about 35 ps at the slow corner. Meeting hold then costs
+35 + 2.0 (41 + o(fast)) of the setup room, so the window is open while
+o(slow) - 2.0 o(fast) > -98 ps, less what routing takes (20 to 40 ps
+between the tree stage and sign-off in run ``route-4``). We hold the port
+registers at about 10 ps before the mean at the slow corner. At the fast
+corner they come out about 20 ps after it (run ``route-5`` at the tree
+stage), which leaves about 45 ps for routing. The hold
+buffers on these paths are SLVT for the lower ratio. The tree stage fixes
+their hold to 15 ps short of its margin and the ECO on the routed layout
+fixes the rest, because the tree stage's estimate of the routed clock is
+too rough to set a few picoseconds of hold without taking setup.
+
 Crossings between ``clk``, ``pclk`` and ``tck`` are bounded at one core
 clock period with ``set_max_delay -ignore_clock_latency`` and carry no hold
 check. Each is a two-flop synchronizer or the held data of a four-phase
@@ -622,6 +658,16 @@ on the chain, and no chain ends on a synchronizer stage, so a first stage
 feeds only its own second stage. ASAP7's scan flops have only ``QN``, so a
 chain inverts at every flop. A buffer stands at each scan port.
 
+Once the tree is built, each chain keeps its flops, ports and lockup latch,
+and its ``clk`` flops are put in the order of a walk down the tree (children
+and the flops under one leaf from south to north), so that neighbours on a
+chain share as much of their clock path as they can. Stitched by placement
+alone, neighbours often hung on branches that part near the clock pin, and
+the derates over almost the whole tree then took some 8,000 hold buffers on
+scan inputs (run ``route-4``). In the tree order the tree stage's repair
+puts 52 there (run ``route-5``), at the cost of longer scan wires within
+each strip.
+
 The chain order is handed off as ScanDEF in ``scan_chains.def`` beside the
 final database, and a copy of the routed run's file is kept in ``runs/``.
 
@@ -662,6 +708,14 @@ corner, which the advance provides without buffers on the 2,000 or so macro
 input pins, and it costs the write paths 80 ps of the 888.9 ps period and
 gives the read paths the same. The post-tree timing report gives the hold
 slack at each macro's inputs at the fast corner.
+
+The builder hung the sample port's 249 input registers some 25 to 35 ps
+after the mean, which the port's window cannot carry (see the timing
+budget). Each leaf that clocks them gets a twin of its own beside them, fed
+from the tree level whose arrival comes nearest 10 ps before the mean, and
+the port registers move to the twins. The ports count from the register
+nearest the mean at each corner, chosen as the constraints are read, so
+every session reads its parasitics first.
 
 The tree's targets at every corner and mode are an insertion delay of at
 most 600 ps and a skew of at most 100 ps (about 11% of the period) over the
