@@ -847,9 +847,10 @@ Four mutants of the sign-off draw survive every run. Three of them change no
 output, and ``make formal-mutants`` proves this for two. Each proof builds the
 mutant from the RTL, keeps the units named below, cuts every other unit at its
 pins (its outputs are free inputs shared by both designs, its inputs are
-compared in every cycle), leaves the SRAM contents free, and lets ABC's PDR
-show from a start of zeros that no input sequence, resets included, makes
-the two designs differ. ``make formal-selftest`` runs the same proof on
+compared in every cycle), leaves the SRAM contents free, holds ``scan_en``
+and ``test_mode`` low as in mission mode, and lets ABC's PDR show from a
+start of zeros that no input sequence, resets included, makes the two
+designs differ. ``make formal-selftest`` runs the same proof on
 mutant 16, which the bench catches, and must find the difference.
 
 .. list-table::
@@ -875,8 +876,10 @@ mutant 16, which the bench catches, and must find the difference.
      - the read register of average SRAM 0 loaded in every cycle
      - not proved. The macro output changes only on a read, so the
        register differs only after a read that ``rst_n`` cut, and the
-       averager reloads it before it uses it. With the update units in its
-       cone, the proof found no invariant in 15 minutes.
+       averager reloads it before it uses it. The proof needs the whole
+       averager and top-k selector, update units included, and PDR found no
+       invariant in 20 minutes. A bounded search found no difference in 21
+       cycles.
    * - 10
      - ``bist_fail`` high in the flush cycles at the end of BIST
      - neither caught nor proved. BIST_STATUS shows the fail bit only while

@@ -2,7 +2,7 @@
 
 FORMAL_RUN ?= build/formal
 
-# Mutant 96 is described in the script too, but its proof finds no invariant in 15 minutes
+# Mutant 96 is described in the script too, but its proof finds no invariant in 20 minutes
 FORMAL_EQUIVALENT = 95 100
 
 .PHONY: formal-mutants formal-selftest

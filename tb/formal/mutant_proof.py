@@ -45,7 +45,7 @@ MUTANTS = {
         "new": "    .enable      (1'b1),\n",
         "instance": "average_sram$beam_selector.averager.g_sram[0].memory",
         "keep": ["averager", "topk"],
-        "cut": ["averager.g_sram[1]", "averager.g_sram[2]"],
+        "cut": [],
     },
     "100": {
         "what": "averager.g_sram[0].memory.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of check_q",
@@ -91,6 +91,12 @@ def cut_script(mutant, top):
         "memory -nomap",
         "memory_map",
         "expose -evert beam_selector/c:* beam_selector/t:$* %d",
+        # Mission mode, as in the interface specification
+        "cd beam_selector",
+        "delete -port w:scan_en w:test_mode",
+        "connect -set scan_en 1'b0",
+        "connect -set test_mode 1'b0",
+        "cd ..",
         "opt_clean",
         f"rename beam_selector {top}",
     ]
@@ -135,6 +141,12 @@ def write_miter(mutant, folder):
         "flatten",
         "formalff -declockgate",
         "formalff -clk2ff",
+        # Each step is a rising clk edge now; the clock gates' latches still
+        # read the clock as data, which is low before the edge
+        "cd miter",
+        "delete -port w:in_clk",
+        "connect -set in_clk 1'b0",
+        "cd ..",
         "techmap",
         "opt -fast",
         "setundef -zero -init",
