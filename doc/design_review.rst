@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had taken no
 part in it and read only the requirements and the plan. Each finding below
 came with a failing case, and the plan was changed for each. A second
-reading of the plan against the requirements added findings 11 to 13. The
-last column names the testbench run (``+test=NAME`` of the top-level bench)
+reading of the plan against the requirements added findings 11 to 13, and
+the reports of the layout runs ``route-4`` and ``route-5`` gave findings 14
+to 17, which changed the flow. The last column names the testbench run (``+test=NAME`` of the top-level bench)
 or the flow run that shows the case.
 
 .. list-table::
@@ -127,3 +128,39 @@ or the flow run that shows the case.
      - TREADY stays low after ``rst_n``, and while ``presetn`` is asserted,
        until a configuration has crossed.
      - ``reset_core``, ``reset_apb``
+   * - 14
+     - The ECO and ``make port-clock`` read the constraints before the
+       parasitics, so the port budgets counted from a register 18 ps ahead
+       of the routed mean at the slow corner, and their setup reading at
+       the sample port was 16.5 ps better than sign-off's.
+     - high
+     - Every session reads its parasitics first, then the constraints,
+       then the parasitics again for the loads that they set.
+     - run ``route-5`` (the ECO names its reference register in its log)
+   * - 15
+     - The tree stage mended the sample port's hold on placement
+       parasitics, whose reading of these paths differs from the routed one
+       by tens of picoseconds, and the ECO cannot take buffers out: sign-off ``pass3`` read the port at
+       -38.5 ps setup with +37.5 ps hold on the same register.
+     - high
+     - The port's hold gets SLVT buffers, to 15 ps short of the margin at
+       the tree stage, where the general repair leaves those paths alone,
+       and to the margin in the ECO.
+     - run ``route-5``, ``make port-clock`` on its tree stage and routed
+       database
+   * - 16
+     - The tree builder hung the sample port's registers 25 to 35 ps after
+       the mean arrival, beyond what the port's window carries.
+     - medium
+     - Each leaf that clocks them gets a twin beside them, fed from the
+       level nearest 10 ps before the mean.
+     - run ``route-5`` (the tree stage's log)
+   * - 17
+     - Scan chains stitched by placement joined flops whose clock paths part
+       near the clock pin, which took about 8,000 hold buffers on scan
+       inputs.
+     - medium
+     - After the tree, each chain's flops are put in the order of a walk
+       down the tree.
+     - ``make hold-buffers`` on run ``route-5`` (52 at the tree stage),
+       ``make chain-balance``, ``make netlist-scan``

@@ -1,16 +1,16 @@
 # Hold buffers by class: where each chain of hold buffers starts and what it feeds
 
 # Usage, from the top Makefile: make hold-buffers [HOLD_ODB=path]. A hold buffer is one
-# that the repair named hold* or the port hold step named port_hold*. Each chain is
-# followed through buffers down to the pins that it feeds and up to the cell that
-# drives it. This is a
-# report for reading: it judges nothing.
+# that the repair named hold*, or that the port hold steps of the tree stage and the ECO
+# named port_hold* and eco_port_hold*. Each chain is followed through buffers down to
+# the pins that it feeds and up to the cell that drives it. This is a report for
+# reading: it judges nothing.
 read_db $::env(HOLD_ODB)
 set block [ord::get_db_block]
 
 proc is_hold {inst} {
   set name [$inst getName]
-  return [expr {[string match hold* $name] || [string match port_hold* $name]}]
+  return [expr {[string match hold* $name] || [string match *port_hold* $name]}]
 }
 
 proc read_gated {inst} {
