@@ -120,3 +120,13 @@ the router's markers.
      - 0
      - 0
      - 56,385
+   * - `route-5 <route-5.rst>`_
+     - 50b4741
+     - tree stage (four trials), detailed route, ECO, fill, GDS (sign-off
+       ``pass4``)
+     - -29.6
+     - -47.7
+     - -15.7
+     - 0
+     - 0
+     - 56,385
