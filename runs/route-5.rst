@@ -213,3 +213,86 @@ ECO had left setup at +3.5 ps before its repair and hold at its 8 ps margin
 after it, so its route of the whole design moved these paths by 30 ps and more
 of setup and 24 ps of hold. A pass after that route, and a route that keeps
 the unchanged nets, are the next steps (open in ``signoff/pending``).
+
+Hold buffers in the final database (``make hold-buffers``), against
+``route-4``'s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source -> load
+     - ``route-4``
+     - ``route-5``
+   * - register -> scan input
+     - 10,125
+     - 182
+   * - read register -> scan input
+     - 809
+     - 47
+   * - port -> scan input
+     - 132
+     - 89
+   * - register -> logic
+     - 6,665
+     - 5,569
+   * - read register -> logic
+     - 849
+     - 771
+   * - logic -> functional, logic -> logic
+     - 1,957
+     - 2,232
+   * - port -> functional (the sample port)
+     - 2,018
+     - 1,444 (the tree stage put in 1,342 SLVT ones and the ECO 96)
+   * - logic -> SRAM input
+     - 12
+     - 9
+   * - all, share of the cells
+     - 21,995 of 128,761 (17.1%)
+     - 10,294 of 117,136 (8.8%)
+
+The aim of a few percent is not reached. What is left sits mostly on
+short functional paths from registers into logic, about a third of it
+added by the ECO (3,154 buffers) where the routed clock differs from the
+tree stage's estimate, and on the sample port, whose window needs it.
+
+Clock latency by group
+----------------------
+
+``make clock-groups`` on the final database with its SPEF (latency midway
+between early and late, against the mean of all registers that the port
+budgets use):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slow: spread (ps), mean off the mean
+     - fast: spread (ps), mean off the mean
+     - ``route-4`` slow / fast, mean off the mean
+   * - ungated (8,443)
+     - 428.0 to 474.6, -6.1
+     - 261.0 to 302.8, -3.9
+     - +4.9 / -1.2
+   * - gated (9,456)
+     - 409.6 to 504.2, +15.8
+     - 236.5 to 326.6, +10.8
+     - +4.6 / +7.5
+   * - read registers (1,838)
+     - 382.3 to 429.9, -52.1
+     - 228.1 to 263.8, -37.4
+     - -48.2 / -34.4
+   * - SRAM clock pins (9)
+     - 388.8 to 428.4, -44.2
+     - 225.7 to 248.3, -42.2
+     - -41.7 / -39.8
+   * - sample port registers (249)
+     - 411.4 to 460.7, -7.4
+     - 254.6 to 288.4, -0.7
+     - +15.6 / +8.2
+
+The sample port's registers now sit within 8 ps of the mean at both
+corners. The gated branches came out 11 to 16 ps later than in ``route-4``
+and spread wider (94.7 ps at the slow corner against 80.3 ps), which is
+where the register skew of 110.2 ps in ``make clock-tree`` comes from; why
+the gate balance left them so was not read.

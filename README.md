@@ -21,51 +21,62 @@ same run, drawn from its GDS, is `runs/img/routed.png`.
 
 ## Status
 
-The design is **not signed off**. Run `route-4` took the RTL of commit
-50b4741 with the flow scripts of fc2fc93 through scan stitching, the clock
-tree, routing, the ECO on extracted parasitics, fill and GDS, and the
-sign-off run `pass3` judged it: SIGNOFF FAIL. 26 checks pass (lock, size,
-placement, design, structure, bench, grid, coverage, equiv, lvs,
-crossings, gatesim, mutants, power, macros, parasitics, corners, drc, ir,
-rtl, clocks, constrained, exceptions, sdc, routing and goals), and
-`frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` had
-nothing to judge. `electrical` passed every item of its own and failed
-only on the pending row left from `pass2`, which is removed with this
-record. One check stays open, `slack`, in `signoff/pending` with its
-figure. Each of the project's own checks passes. The figures below come
-from `route-4` and `pass3` unless a row names another run.
+The design is **not signed off**. Run `route-5` took the RTL of commit
+50b4741 with the flow scripts of b7d6783 (placement as in `route-4`, whose
+inputs had not changed) through the clock tree, routing, the ECO on
+extracted parasitics, fill and GDS, and sign-off run `pass4` judged it:
+SIGNOFF FAIL on one open check, `slack`, with setup missed on 2 endpoints
+by up to 29.6 ps and hold on 4 by up to 15.7 ps, all left by the ECO's
+route of the whole design after its repair. The sample port, which failed
+on 66 endpoints in `pass3`, misses on one. Every other check that `pass4` had judged when this
+landed passes: lock, rebuilt, size, placement, structure, design, grid,
+bench, coverage, equiv, lvs, crossings, power, gatesim, macros,
+parasitics, electrical, corners, drc, ir, mutants and rtl. Of the project's
+own checks, `make clock-tree` fails on a register skew of 110.2 ps against
+100 ps; the others pass. Both misses stand in `signoff/pending`. The
+figures below come from `route-5` and `pass4` unless a row names another
+run. There is no release yet (see Release).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,759 cycles | `pass3` (bench on RTL) |
-| testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items) | `pass3` |
-| coverage, lines / branches | 90% / 90% | 99.27% / 96.45% | `pass3` |
-| mutants, all / control | 85% / 70% | 29 of 30 / 17 of 20 | `pass3` |
-| setup, slow corner, routed | not negative | -38.5 ps on 66 endpoints in `func`, `capture` and `bist` (TNS -494 ps), all at the sample port's input registers | `pass3` |
-| hold, routed, every mode and corner | not negative | -3.7 ps on 1 endpoint at the fast corner | `pass3` |
-| slew, capacitance, fanout | Liberty's limits | met; worst slew 0.273 ns against 0.32 ns | `pass3` |
-| clock-pin slew at the typical corner | at most 60 ps | 22.1 ps | `pass3` |
-| port registers off the mean clock arrival | at most 44.4 ps | 36.2 ps | `pass3` |
-| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 514.0 ps / 92.2 ps; SRAM clocks 28.5 to 70.9 ps and read registers 28.7 to 73.3 ps ahead | `make clock-tree` on `route-4` |
-| clock tree, fast corner | at most 600 ps / 100 ps | 343.9 ps / 93.2 ps | `make clock-tree` on `route-4` |
-| static IR drop at the workload | at most 2.4% per rail | 1.90% VDD, 1.66% VSS | `pass3` |
-| power at the workload, typical corner | (reported) | 104.2 mW, of which SRAMs 24.0 mW (estimate) and clock 26.3 mW | `pass3` |
-| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass | `pass3` |
-| detailed-route violations | 0 | 0 (flow route and ECO route) | `route-4` |
-| global-route overflow | 0 | 0 | `route-4` |
-| placed timing, slow corner, ideal clocks, every mode | WNS no worse than -44 ps | +1.3 ps (`func`, `capture`, `bist`), +570.8 ps (`shift`), TNS 0; hold +12.0 ps | `make mode-timing` on `route-4`'s `3_place.odb` |
-| scan chains | 16, within 2% | 16 of 1,251 or 1,252 flops (0.08%), 1 lockup latch | `make chain-balance` on `route-4` |
-| scan shift through every chain, final netlist | pass | pass, 16 chains at their ScanDEF lengths | `make netlist-scan` on `route-4` |
-| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs | `make netlist-bist` on `route-4` |
-| no control output unknown after reset | pass | pass | `make netlist-xprop` on `route-4` |
-| SLVT share | at most 25% | 14.60% of 104,153 cells placed; 12.01% of 128,752 routed | `make slvt-share` on `route-4` |
-| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,027 synthesized, 128,752 placed and routed | `route-4` |
-| starting utilization | 53% | 52.79% (53.17% with taps), 57.62% routed | `make utilization` on `route-4` |
-| die outline | 1.4:1 | 286.146 x 204.39 um, 58,485 um2 | `route-4` |
+| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,759 cycles | `pass4` (bench on RTL) |
+| testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs pass in the coverage and mutant checks | `pass4` |
+| coverage, lines / branches | 90% / 90% | 99.3% / 96.4% | `pass4` |
+| mutants, all / control | 85% / 70% | 29 of 30 (96.7%) / 17 of 20 (85.0%); 95 and 100 proved equivalent (`make formal-mutants`) | `pass4` |
+| setup, slow corner, routed | not negative | -29.6 ps on 2 endpoints in `func`, `capture` and `bist` (lanes to accumulator, and `s_axis_tuser[6]` at -18.1 ps) | `pass4` |
+| hold, routed, every mode and corner | not negative | -15.7 ps on 4 endpoints at the fast corner, -0.9 ps on 1 at the typical one | `pass4` |
+| slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `pass4` |
+| port registers off the mean arrival | at most 44.4 ps | within 7.4 ps at the slow corner and 0.7 ps at the fast one on average, 49.3 ps and 33.8 ps spread | `make clock-groups` on `route-5` |
+| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 549.4 ps / **110.2 ps** (miss); SRAM clocks 33.2 to 75.2 ps and read registers 26.6 to 79.1 ps ahead | `make clock-tree` on `route-5` |
+| clock tree, fast corner | at most 600 ps / 100 ps | 356.4 ps / **101.9 ps** (miss) | `make clock-tree` on `route-5` |
+| hold buffers | a few percent of the cells | 10,294 of 117,136 cells (8.8%), of which 229 on scan inputs; `route-4` had 21,995 (17.1%), 11,066 on scan inputs | `make hold-buffers` on `route-5` |
+| static IR drop at the workload | at most 2.4% per rail | 1.83% VDD (12.8 mV), 1.59% VSS (11.1 mV) | `pass4` |
+| power at the workload, typical corner | (reported) | 104 mW (the IR sessions' total; the SRAM part is an estimate, from typical-only models) | `pass4` |
+| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass (`drc`, `lvs`, `gatesim` 24 of 24, `equiv`) | `pass4` |
+| detailed-route violations | 0 | 0 (flow route and ECO route) | `route-5` |
+| global-route overflow | 0 | 0 | `route-5` |
+| placed timing, slow corner, ideal clocks, every mode | WNS no worse than -44 ps | +1.3 ps (`func`, `capture`, `bist`), +570.8 ps (`shift`), TNS 0; hold +12.0 ps | `make mode-timing` on `route-4`'s `3_place.odb`, which `route-5` reused |
+| scan chains | 16, within 2% | 16 of 1,251 or 1,252 flops (0.08%), 1 lockup latch, in clock-tree order | `make chain-balance` on `route-5` |
+| scan shift through every chain, final netlist | pass | pass, 16 chains, every flop at its place in the chain-order file | `make netlist-scan` on `route-5` |
+| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs, from the TAP map | `make netlist-bist` on `route-5` |
+| no control output unknown after reset | pass | pass | `make netlist-xprop` on `route-5` |
+| SLVT share | at most 25% | 14.35% of 117,127 cells | `make slvt-share` on `route-5` |
+| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,027 synthesized, 117,127 placed and routed | `route-5` |
+| starting utilization | 53% | 52.79% (53.17% with taps), 55.75% routed (56.14% with taps) | `make utilization` on `route-5` |
+| die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `route-5` |
+| landing checks | about 20 minutes | 1,255 s, 7 of 7 steps pass, from a clean clone of 3c911f1 | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
 20,000 allowed, so the size estimate is missed by about a factor of two.
+
+## Release
+
+Release 1.0 waits for one `make signoff` from a clean checkout, which
+rebuilds synthesis to GDS, the ECO included, and writes the hand-off views
+before sign-off reads them. That run takes about five hours here and has not
+been made. The hand-off views in `views/` and the test-program files are
+those of `route-5`, which is not signed off.
 
 ## RTL freeze
 
@@ -83,49 +94,62 @@ setup on it by 71.0 ps (see `runs/route-4.rst`); sign-off pass3 of
 
 ## What is closed and what is open
 
-Closed: the specification, interface specification and review table; the
-reference model and its vectors; the RTL and its testbench; coverage and
-mutants; constraints for the four modes and the flow's own set; the flow
-from synthesis through placement, scan stitching (16 chains, ScanDEF in
-`runs/scan_chains.def`), the clock tree with its gate balance, buffer
-moves, SRAM clock buffers, read-register lead and the `test_mode` buffer
-chain, global and detailed routing, the ECO on extracted parasitics
-(setup, hold and slew repair, then a route of the whole design), fill and
-GDS; the power grid, with M8 and M9 covered in straps under six bump
-columns; placed timing within the 5% goal in every mode; the band-sum add
-and the `test_mode` slew, open after `route-3`; the project's own checks
-(`make netlist-*`, `make chain-balance slvt-share utilization
-clock-tree`), each seen to fail on its bad input (`make netlist-selftest`,
-`make layout-selftest`).
+Closed: the specification, interface specification, integration notes and
+review table; the reference model and its vectors; the RTL and its
+testbench, with a run for each reset test of the requirements; coverage and
+mutants, with equivalence proofs of two of the four survivors; constraints
+for the four modes and the flow's own set; the flow from synthesis through
+placement, scan stitching, the clock tree (gate balance, buffer moves, SRAM
+clock buffers, read-register lead, twin leaves for the sample port, chains
+in tree order, SLVT hold buffers on the port paths), global and detailed
+routing, the ECO on extracted parasitics (constraints read after the
+parasitics, as sign-off reads them), fill and GDS; the power grid; the
+hand-off views with their read-back checks and the test-program files
+(`make handoff`, `views/`, `test/`); the project's own checks, each seen to
+fail on its bad input (`make netlist-selftest`, `layout-selftest`,
+`handoff-selftest`, `formal-selftest`). The sample port's window, which
+failed sign-off on 66 endpoints in `route-4`, is open in the layout: one of
+its registers misses, by 18.1 ps, after the ECO's route.
 
-Open, in `signoff/pending` with its figures (the `slack` row):
+Open, in `signoff/pending` with its figures:
 
-- setup at the sample port, -38.5 ps at the slow corner on 66 input
-  registers: their clock branch is wire-heavy and moves 99 ps against the
-  port's reference register between the slow and the fast corner (read
-  with `make port-clock` on the tree stage's database, see
-  `runs/route-4.rst`), so the hold buffers that the fast corner needs
-  leave no room for setup; the next step is that branch, at the tree
-  stage;
-- hold of -3.7 ps on one endpoint at the fast corner, left by the ECO's
-  whole-design route after its repair to an 8 ps margin.
+- `slack`: setup -29.6 ps on 2 endpoints and hold -15.7 ps on 4 (fast
+  corner) and -0.9 ps on 1 (typical corner), in every mode. The ECO left
+  setup at 0 or above and hold at its 8 ps margin on its own reading,
+  which now counts from the same kind of reference register as sign-off;
+  its route of the whole design then moved these paths. The ECO has no
+  second pass after its route, and its route is not incremental (the
+  router rerouted every net from its guide over the old wires and stopped
+  at 2.7 million markers when the wires were kept, see
+  `flow/eco_route.tcl`). Both are the next work;
+- `clock-tree` (own check): register skew 110.2 ps at the slow corner and
+  101.9 ps at the fast one, over the 100 ps budget; `route-4` read 92.2 and
+  93.2 ps. The cause has not been read yet; `make clock-groups` gives the
+  latency of each group at each corner (`runs/route-5.rst`).
 
 Open and not a sign-off item:
 
-- the instance count, 106,027 synthesized and 128,752 placed against the
-  estimate of about 50,000 (`LANES = 1` gives 88,356 cells but 32,892
-  cycles a symbol);
-- about 22,000 hold buffers from the tree stage and the ECO, and a
-  register skew of 92 to 93 ps against the 100 ps budget;
-- four surviving mutants of the sign-off's draw (`pass3`, same as in
-  `make function`): 10, `bist.bist_fail` stuck at 1 in the flush counter
-  of `rtl/mbist_controller.sv`; 95, `averager.cand_first` inverted in
-  the top-k band-depth logic (`rtl/topk_select.sv`), which by reading
-  may be equivalent, since every candidate of a band carries the same UE
-  and depth, but that is not proved; 96 and 100, an average SRAM model's
-  read register and reset stuck at 1 (`rtl/average_sram.sv`). None has a
-  better test yet;
-- the ECO's second hold pass, added for `route-4`, inserted nothing.
+- the instance count, 106,027 synthesized and 117,127 placed and routed
+  against the estimate of about 50,000 (`LANES = 1` gives 88,356 cells but
+  32,892 cycles a symbol);
+- hold buffers: 10,294, 8.8% of the cells, against the aim of a few
+  percent. Most now sit on functional short paths from registers into
+  logic (5,569), which the ECO adds to where the routed clock differs from
+  the tree stage's estimate (3,154 in the ECO), and 1,533 on the sample
+  port's paths, which its window needs (`runs/route-5.rst`);
+- mutants 10 and 96 survive with no better test and no proof: 10 changes
+  `bist_fail` only in the flush cycles, which no port shows while the core
+  clock runs, and the proof of 96 found no invariant in 20 minutes (the
+  design specification, Verification);
+- the four reset runs added for the requirements' reset tests run in the
+  coverage and mutant checks but not in `bench`, which takes the 12 runs of
+  the design's run list;
+- the Liberty models leave out sign-off's 5% derates (`views/README.rst`);
+- the integration notes give `route-4`'s figures; `route-5`'s were not put
+  in yet;
+- the figures come from a run that reused `route-4`'s synthesis and
+  placement and whose tree and global route were built in a work folder
+  and copied in, not from one `make signoff` on a clean checkout.
 
 ## Layout of the repository
 
