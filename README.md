@@ -46,7 +46,7 @@ run. There is no release yet (see Release).
 | setup, slow corner, routed | not negative | -29.6 ps on 2 endpoints in `func`, `capture` and `bist` (lanes to accumulator, and `s_axis_tuser[6]` at -18.1 ps) | `pass4` |
 | hold, routed, every mode and corner | not negative | -15.7 ps on 4 endpoints at the fast corner, -0.9 ps on 1 at the typical one | `pass4` |
 | slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `pass4` |
-| port registers off the mean arrival | at most 44.4 ps | within 7.4 ps at the slow corner and 0.7 ps at the fast one on average, 49.3 ps and 33.8 ps spread | `make clock-groups` on `route-5` |
+| port registers off the mean arrival | at most 44.4 ps | sample port registers -39.3 to +10.0 ps at the slow corner, -23.8 to +10.0 ps at the fast one | `make clock-groups` on `route-5` |
 | clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 549.4 ps / **110.2 ps** (miss); SRAM clocks 33.2 to 75.2 ps and read registers 26.6 to 79.1 ps ahead | `make clock-tree` on `route-5` |
 | clock tree, fast corner | at most 600 ps / 100 ps | 356.4 ps / **101.9 ps** (miss) | `make clock-tree` on `route-5` |
 | hold buffers | a few percent of the cells | 10,294 of 117,136 cells (8.8%), of which 229 on scan inputs; `route-4` had 21,995 (17.1%), 11,066 on scan inputs | `make hold-buffers` on `route-5` |
