@@ -296,3 +296,9 @@ corners. The gated branches came out 11 to 16 ps later than in ``route-4``
 and spread wider (94.7 ps at the slow corner against 80.3 ps), which is
 where the register skew of 110.2 ps in ``make clock-tree`` comes from; why
 the gate balance left them so was not read.
+
+``make port-clock`` on the final database with its SPEF, the constraints
+read after the parasitics: worst port hold +7.2 ps, worst setup -14.8 ps on
+``ingest.pin_user_q[6]``, against sign-off's -18.1 ps on the same register
+(``route-4``: -22.0 ps against -38.5 ps). The two readings now part by
+3.3 ps instead of 16.5 ps.
