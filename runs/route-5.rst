@@ -191,7 +191,11 @@ Sign-off run pass4
 
 ``signoff run signoff/beam_selector.toml -j 8 --record --out
 build/signoff/pass4``, after ``make handoff`` and ``make handoff-commit``
-(so ``rebuilt`` compares the views of this run). The lines that failed:
+(so ``rebuilt`` compares the views of this run). Verdict: SIGNOFF OPEN, 28 checks pass, ``slack`` open; ``frozen``,
+``antenna``, ``levels``, ``faults`` and ``record`` had nothing to judge
+(``--record`` wrote 17 figures to ``runs/signoff.csv``: power 104.26 mW,
+setup -0.029604 ns, hold -0.015705 ns, die 58,485 um2). The lines that
+failed:
 
 .. code-block:: text
 

@@ -25,13 +25,15 @@ The design is **not signed off**. Run `route-5` took the RTL of commit
 50b4741 with the flow scripts of b7d6783 (placement as in `route-4`, whose
 inputs had not changed) through the clock tree, routing, the ECO on
 extracted parasitics, fill and GDS, and sign-off run `pass4` judged it:
-SIGNOFF FAIL on one open check, `slack`, with setup missed on 2 endpoints
+one open check, `slack`, with setup missed on 2 endpoints
 by up to 29.6 ps and hold on 4 by up to 15.7 ps, all left by the ECO's
 route of the whole design after its repair. The sample port, which failed
-on 66 endpoints in `pass3`, misses on one. Every other check that `pass4` had judged when this
-landed passes: lock, rebuilt, size, placement, structure, design, grid,
-bench, coverage, equiv, lvs, crossings, power, gatesim, macros,
-parasitics, electrical, corners, drc, ir, mutants and rtl. Of the project's
+on 66 endpoints in `pass3`, misses on one. The verdict is SIGNOFF OPEN: 28 checks pass (lock,
+rebuilt, size, placement, structure, design, grid, bench, coverage, equiv,
+lvs, crossings, power, gatesim, macros, parasitics, electrical, corners,
+drc, ir, mutants, rtl, exceptions, clocks, constrained, sdc, routing and
+goals), and `frozen`, `antenna`, `levels`, `faults` and `record` had
+nothing to judge. Of the project's
 own checks, `make clock-tree` fails on a register skew of 110.2 ps against
 100 ps; the others pass. Both misses stand in `signoff/pending`. The
 figures below come from `route-5` and `pass4` unless a row names another
@@ -51,7 +53,7 @@ run. There is no release yet (see Release).
 | clock tree, fast corner | at most 600 ps / 100 ps | 356.4 ps / **101.9 ps** (miss) | `make clock-tree` on `route-5` |
 | hold buffers | a few percent of the cells | 10,294 of 117,136 cells (8.8%), of which 229 on scan inputs; `route-4` had 21,995 (17.1%), 11,066 on scan inputs | `make hold-buffers` on `route-5` |
 | static IR drop at the workload | at most 2.4% per rail | 1.83% VDD (12.8 mV), 1.59% VSS (11.1 mV) | `pass4` |
-| power at the workload, typical corner | (reported) | 104 mW (the IR sessions' total; the SRAM part is an estimate, from typical-only models) | `pass4` |
+| power at the workload, typical corner | (reported) | 104.26 mW (the SRAM part is an estimate, from typical-only models) | `pass4` |
 | DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass (`drc`, `lvs`, `gatesim` 24 of 24, `equiv`) | `pass4` |
 | detailed-route violations | 0 | 0 (flow route and ECO route) | `route-5` |
 | global-route overflow | 0 | 0 | `route-5` |
