@@ -164,3 +164,28 @@ or the flow run that shows the case.
        down the tree.
      - ``make hold-buffers`` on run ``route-5`` (52 at the tree stage),
        ``make chain-balance``, ``make netlist-scan``
+   * - 18
+     - The ECO's route cleared every signal wire and routed the whole design
+       again, since the router, given the repaired database with its wires,
+       laid new wires over the old ones (2.7 million markers in run
+       ``route-3``, 1,275,000 a third of the way through a first pass in run
+       ``route-6``). The cause: the extraction in the repair's session
+       reorders each net's wire in the database, and the router reads the
+       reordered wires with markers all over them (15,473 in a 40 um square
+       where the route had left 2). The whole route then moved paths that the
+       repair had just mended, by up to 33 ps, and nothing mended them after it.
+     - high
+     - The ECO extracts in a session of its own that keeps only the SPEF, and
+       runs in passes: a full repair with its route, then passes that swap
+       threshold voltages, which needs no route, each timed on a new
+       extraction at three corners. An incremental route of the repaired
+       nets alone then ran, but stopped with DRT-1231 in its third pass, so
+       the route after the full repair stays whole.
+     - run ``route-6`` (``flow/eco_extract.tcl``, ``flow/eco.tcl``,
+       ``flow/eco_swap.tcl``, ``flow/eco_route.tcl``)
+   * - 19
+     - After cell swaps the timer's own worst-slack figures went stale:
+       -1,232.6 ps of setup where a path search read +6.7 ps.
+     - medium
+     - The ECO reads every slack from a path search.
+     - run ``route-6`` (pass 2's log)

@@ -80,5 +80,20 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_grt.tcl
 # left stands in the router's report.
 export DETAILED_ROUTE_END_ITERATION = 24
 
+# ECO
+# The timing ECO on the routed database runs in passes: a full repair with a route of the
+# whole design, then passes of threshold-voltage swaps that need no route (a full repair
+# again where the swaps fall short), and a last pass that only reads. A pass is met when
+# setup and hold are at least the guard at every corner. The full repair keeps the
+# margins that cover the whole route after it (see flow/eco.tcl); the swaps aim at theirs.
+# The first pass repairs at the slow and fast corners, as in run route-5, whose first pass
+# it is; the later ones time the typical corner too, as sign-off does.
+export ECO_PASSES = 4
+export ECO_GUARD_PS = 4
+export ECO_SETUP_MARGIN_PS = 0
+export ECO_HOLD_MARGIN_PS = 8
+export ECO_SWAP_MARGIN_PS = 6
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl

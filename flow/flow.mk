@@ -36,7 +36,7 @@ place_inputs =
 cts_inputs = flow/pre_cts.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/port_hold.tcl flow/post_cts.tcl
 grt_inputs = flow/post_grt.tcl
 route_inputs =
-eco_inputs = flow/eco.tcl flow/eco_route.tcl flow/port_hold.tcl
+eco_inputs = flow/eco_extract.tcl flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/port_hold.tcl
 final_inputs = flow/final_rc.tcl
 
 $(FLOW_STAMPS)/%.digest: FORCE
@@ -90,11 +90,37 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # The ECO on the routed database writes the stage's result in place of the flow's copy.
-# Its detailed route runs in a session of its own, which reads only the database, to stay
-# within memory.
+# Each pass extracts the routed database in one session and times it in another (the
+# first pass at the slow and fast corners, the later ones at the typical corner too).
+# Unless the guard is met, the first pass repairs in full and its detailed route runs in
+# a session of its own, which reads only the database, to stay within memory, and routes
+# the whole design again; the later passes swap threshold voltages, which needs no route.
+# The ORFS run target does not pass on a session's exit status, so each pass must leave
+# its status file and database, or the stage fails.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.digest
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	rm -f $(FLOW_RESULTS)/5_4_eco_* $(FLOW_RESULTS)/5_5_eco_*
+	passes=$$(sed -n 's/^export ECO_PASSES = //p' flow/config.mk); \
+	input=5_3_fillcell; \
+	for pass in $$(seq 1 $$passes); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$pass \
+	      ECO_PASS=$$pass ECO_INPUT=$$input; \
+	  test -s $(FLOW_RESULTS)/5_4_eco_$$pass.spef || { echo "ECO pass $$pass left no SPEF"; exit 1; }; \
+	  corners="slow fast"; [ $$pass -eq 1 ] || corners="slow fast typical"; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$pass \
+	      CORNERS="$$corners" ECO_PASS=$$pass ECO_INPUT=$$input; \
+	  test -s $(FLOW_RESULTS)/5_4_eco_$$pass.status || { echo "ECO pass $$pass left no status"; exit 1; }; \
+	  status=$$(cat $(FLOW_RESULTS)/5_4_eco_$$pass.status); \
+	  echo "ECO pass $$pass: $$status"; \
+	  case $$status in met|unmet) break;; swapped|repaired) ;; *) exit 1;; esac; \
+	  if [ $$status = repaired ]; then \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$pass \
+	        ECO_PASS=$$pass; \
+	  fi; \
+	  test -s $(FLOW_RESULTS)/5_5_eco_$$pass.odb || { echo "ECO pass $$pass left no database"; exit 1; }; \
+	  input=5_5_eco_$$pass; \
+	done; \
+	cp $(FLOW_RESULTS)/5_4_eco_$$pass.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	cp $(FLOW_RESULTS)/$$input.odb $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.digest
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

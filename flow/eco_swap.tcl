@@ -1,0 +1,121 @@
+# Timing ECO on the routed database: threshold-voltage swaps
+
+# ASAP7 draws each cell alike in its three threshold voltages: the same outline and the
+# same pin shapes, only the implant differs. A cell swapped between them needs no new
+# wire, so a pass that only swaps needs no route, and the next pass reads its result on
+# the same parasitics. On a path that misses hold, a cell is made one step slower (SLVT to
+# LVT, LVT to RVT) where the setup slack through it leaves room; on a path that misses
+# setup, one step faster (RVT to LVT, LVT to SLVT) where the hold slack through it leaves
+# room. Registers, clock gates and the clock tree are left alone.
+
+namespace eval eco_swap {
+  variable slower {_SL _L _L _R}
+  variable faster {_R _L _L _SL}
+  # Room that a swap must leave on the other check, in ps: a step of threshold voltage
+  # moves a gate's delay by a few ps at the fast corner and up to about 10 ps at the slow
+  # one.
+  variable room_ps 15.0
+}
+
+# The same cell in the next threshold voltage, or "" where there is none
+proc eco_swap::variant {master_name steps} {
+  foreach {from to} $steps {
+    set suffix "_ASAP7_75t${from}"
+    if {[string match "*${suffix}" $master_name]} {
+      set name "[string range $master_name 0 end-[string length $suffix]]_ASAP7_75t${to}"
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        return $name
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# Cells on the data path of a path end that may be swapped, as pairs of instance and
+# output pin names. Names, since a swap frees the timer's paths: a path end found before
+# it must not be read after it.
+proc eco_swap::path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    # The launching register counts: its clock-to-output moves with its threshold
+    # voltage as a gate's delay does, and the room is read on its output. Clock gates
+    # stay, since they are part of the clock tree.
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      continue
+    }
+    lappend cells [list $name [get_full_name $pin]]
+  }
+  return $cells
+}
+
+# Swaps on the paths that miss min (hold) or max (setup) by the margin: in each round, on
+# each such path, the first cell along it that has a variant and room. Returns the number
+# of swaps.
+proc eco_swap::repair {delay margin_ps max_swaps} {
+  variable slower
+  variable faster
+  variable room_ps
+  if {$delay eq "min"} {
+    set steps $slower
+    set other slack_max
+  } else {
+    set steps $faster
+    set other slack_min
+  }
+  set swaps 0
+  set tried [dict create]
+  for {set round 0} {$round < 20 && $swaps < $max_swaps} {incr round} {
+    set plan {}
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin_ps \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      lappend plan [path_cells $path_end]
+    }
+    if {![llength $plan]} {
+      break
+    }
+    set changed 0
+    foreach cells $plan {
+      foreach cell $cells {
+        lassign $cell name pin_name
+        # A cell may take a second step in a later round, but a step that was refused for
+        # want of room is not tried again.
+        set inst [[ord::get_db_block] findInst $name]
+        set key "$name [[$inst getMaster] getName]"
+        if {[dict exists $tried $key]} {
+          continue
+        }
+        dict set tried $key 1
+        set target [variant [[$inst getMaster] getName] $steps]
+        if {$target eq ""} {
+          continue
+        }
+        # Slacks read here are in the constraints' unit, ps
+        set room [get_property [get_pins $pin_name] $other]
+        if {![string is double -strict $room] || $room < $room_ps + $margin_ps} {
+          continue
+        }
+        utl::report [format "ECO swap (%s): %s %s to %s, %.1f ps of room" $delay $name \
+          [[$inst getMaster] getName] $target $room]
+        replace_cell $name $target
+        incr swaps
+        incr changed
+        break
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $swaps
+}
