@@ -130,3 +130,13 @@ the router's markers.
      - 0
      - 0
      - 56,385
+   * - `route-6 <route-6.rst>`_
+     - 50b4741
+     - ECO in passes on ``route-5``'s first pass (threshold-voltage swaps,
+       no route), fill, GDS (sign-off ``pass5``)
+     - +6.7
+     - 0
+     - -12.1
+     - 0
+     - 0
+     - 56,385
