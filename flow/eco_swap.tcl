@@ -32,9 +32,9 @@ proc eco_swap::variant {master_name steps} {
   return ""
 }
 
-# Cells on the data path of a path end that may be swapped, as pairs of instance and
-# output pin names. Names, since a swap frees the timer's paths: a path end found before
-# it must not be read after it.
+# Cells on the data path of a path end that may be swapped, as pairs of the instance's
+# name and its output pin. No path is kept, since a swap frees the timer's paths: a path
+# end found before it must not be read after it.
 proc eco_swap::path_cells {path_end} {
   set cells {}
   foreach point [get_property $path_end points] {
@@ -42,11 +42,10 @@ proc eco_swap::path_cells {path_end} {
     if {[get_property $pin direction] ne "output"} {
       continue
     }
-    set name [get_full_name [get_cells -of_objects $pin]]
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
+    # The timer's name of an instance drops the escapes that the database keeps in
+    # names with brackets, so the instance is found through the timer.
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set name [$inst getName]
     # The launching register counts: its clock-to-output moves with its threshold
     # voltage as a gate's delay does, and the room is read on its output. Clock gates
     # stay, since they are part of the clock tree.
@@ -54,7 +53,7 @@ proc eco_swap::path_cells {path_end} {
     if {[string match ICG* [$master getName]]} {
       continue
     }
-    lappend cells [list $name [get_full_name $pin]]
+    lappend cells [list $name $pin]
   }
   return $cells
 }
@@ -87,7 +86,7 @@ proc eco_swap::repair {delay margin_ps max_swaps} {
     set changed 0
     foreach cells $plan {
       foreach cell $cells {
-        lassign $cell name pin_name
+        lassign $cell name pin
         # A cell may take a second step in a later round, but a step that was refused for
         # want of room is not tried again.
         set inst [[ord::get_db_block] findInst $name]
@@ -101,13 +100,13 @@ proc eco_swap::repair {delay margin_ps max_swaps} {
           continue
         }
         # Slacks read here are in the constraints' unit, ps
-        set room [get_property [get_pins $pin_name] $other]
+        set room [get_property $pin $other]
         if {![string is double -strict $room] || $room < $room_ps + $margin_ps} {
           continue
         }
         utl::report [format "ECO swap (%s): %s %s to %s, %.1f ps of room" $delay $name \
           [[$inst getMaster] getName] $target $room]
-        replace_cell $name $target
+        $inst swapMaster [[ord::get_db] findMaster $target]
         incr swaps
         incr changed
         break

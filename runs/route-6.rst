@@ -164,9 +164,12 @@ after its swaps):
            two levels of buffers                               ->   347.2 ps
            plus uncertainty 8.0 and hold time 5.4              ->   360.7 ps
 
-The data path has no faster cell left to slow: both gates are RVT, and
-the launching register's output keeps too little setup room (it starts the
-squarer-to-accumulator paths). The capture branch is late because the net
+Both gates on the data path are RVT, the slowest variant. The launching
+register was never a candidate: the swap script looked instances up by the
+timer's name, which drops the escapes that the database keeps in names with
+brackets, so every instance with a bracket in its name (registers of the
+lanes and the accumulator among them) was passed over without a word. The
+capture branch is late because the net
 from ``delaybuf_9_clk`` to this clock gate carries 68 fF over a long wire:
 that net's wire alone costs 51 ps. This is the gated branches' lateness
 that ``make clock-groups`` shows (+15.8 ps at the slow corner in
@@ -210,6 +213,24 @@ Hold buffers (``make hold-buffers``): 10,294 of 117,136 cells (8.8%), as
 in ``route-5``: the later passes add none. ``make clock-tree``: 110.2 ps of
 register skew at the slow corner and 101.9 ps at the fast one, as in
 ``route-5`` (the tree did not change), over the 100 ps budget.
+
+A trial after the sign-off
+--------------------------
+
+The swap script now finds each instance through the timer
+(``sta::sta_to_db_inst``). A trial session on this run's final ECO
+database and SPEF, with that script and the same margins: 23 hold swaps,
+all of them launching registers moved from LVT to RVT, the first being
+``lanes[1].squarer.beam[4].total[21]`` (65.7 ps of setup room), and no
+setup swap; hold at the fast corner went from -12.1 to -4.2 ps (still at
+``sum_q[62]``), setup stayed at +6.7 ps at the slow corner, and the typical
+corner's hold rose to +11.4 ps. The same trial then made the gated branch
+itself faster (the clock gate from RVT to SLVT and its three buffers from
+LVT to SLVT): setup fell to -19.1 ps at the slow corner and hold to -6.3 ps
+on another position of the accumulator, so the branch's registers feed and
+take paths from the other positions too closely for that. Neither change is
+in this run's database; the script's fix is in the flow from the commit
+after this record, for the next run.
 
 What is next
 ------------
