@@ -117,9 +117,12 @@ Open, in `signoff/pending` with its figures:
 - `slack`: hold -12.1 ps at the fast corner on 3 endpoints, in every mode;
   setup is met. The worst capture register's clock gate is fed over a
   68 fF net from `delaybuf_9_clk` (51 ps of wire, 155 ps of slew), so its
-  clock comes 98 ps after the launch, and the ECO's swaps left no cell on
-  the data path to slow. A buffer at the gate is a change of the tree and a
-  route, not made yet (`runs/route-6.rst`);
+  clock comes 98 ps after the launch. The ECO's swaps never looked at the
+  launching register, since they looked instances up by a name that drops
+  the escapes of bracketed names; with that fixed (commit 47829f4), a
+  trial on this run's database took the miss to -4.2 ps with setup
+  unchanged, not signed off. A buffer at the gate is a change of the tree
+  and a route, not made yet (`runs/route-6.rst`);
 - `clock-tree` (own check): register skew 110.2 ps at the slow corner and
   101.9 ps at the fast one, over the 100 ps budget; `route-4` read 92.2 and
   93.2 ps. The gated branches come 15.8 ps (slow) and 10.8 ps (fast) after
