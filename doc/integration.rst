@@ -10,10 +10,12 @@ two of them, one per carrier. What each port does is given in the
 interface specification. This note gives what the chip needs to place,
 clock, power and test the block.
 
-The figures come from run ``route-4`` and its sign-off run ``pass3``
-unless a row names another source. The design is not signed off yet (see
-What was not met or checked). Each table names its run, so that a later
-run replaces the figures one table at a time.
+The figures come from run ``route-6`` and its sign-off run ``pass5``
+unless a row names another source. The design is not signed off, since
+``pass5`` leaves slack open with hold at -12.1 ps at the fast corner on 3
+endpoints inside the block (see What was not met or checked). Each table
+names its run, so that a later run replaces the figures one table at a
+time.
 
 Hand-off
 --------
@@ -140,30 +142,30 @@ which are the same in every mode.
    * - ``clk``
      - 888.9 ps (10 ns in ``shift``)
      - 19,995 and 9 macros
-     - 404.0 / 472.2 / 514.0
-     - 243.4 / 295.4 / 343.9
-     - 92.2 / 93.2
+     - 412.3 / 485.8 / 549.4
+     - 241.1 / 299.8 / 356.4
+     - 110.2 / 101.9
    * - ``pclk``
      - 10 ns
      - 58
-     - 93.3 / 94.3 / 95.4
-     - 53.6 / 54.7 / 55.9
-     - 2.0 / 2.3
+     - 93.3 / 94.2 / 95.1
+     - 53.6 / 54.6 / 55.6
+     - 1.8 / 2.0
    * - ``tck``
      - 40 ns
      - 61
-     - 106.1 / 110.3 / 124.0
-     - 57.6 / 62.0 / 70.6
-     - 17.9 / 13.0
+     - 106.0 / 110.1 / 123.3
+     - 57.6 / 61.8 / 69.9
+     - 17.3 / 12.3
 
-Source: ``make clock-tree`` on the final database of run ``route-4``, with
-its own extraction. The SRAM clocks are 28.5 to 70.9 ps ahead of the mean
-at the slow corner and 36.3 to 55.7 ps at the fast corner, and the SRAM
-read registers 28.7 to 73.3 ps and 21.0 to 55.4 ps, on purpose (design
+Source: ``make clock-tree`` on the final database of run ``route-6``, with
+its own extraction. The SRAM clocks are 33.2 to 75.2 ps ahead of the mean
+at the slow corner and 38.8 to 62.8 ps at the fast corner, and the SRAM
+read registers 26.6 to 79.1 ps and 19.1 to 58.8 ps, on purpose (design
 specification, Clock tree). They are left out of the skew.
 
 The port budgets count from the mean arrival as sign-off measures it, on
-its own extraction, which reads the ``clk`` tree about 34 ps faster at the
+its own extraction, which reads the ``clk`` tree about 35 ps faster at the
 slow corner than ``make clock-tree``. We have not read where the two
 differ.
 Each clock's port delays are referred to the register nearest that mean
@@ -174,25 +176,28 @@ Each clock's port delays are referred to the register nearest that mean
 
    * - clock
      - mean arrival, slow / typical / fast (ps)
-     - reference register
+     - reference register, slow corner
      - port registers off the mean, at most (ps)
    * - ``clk``
-     - 438.1 / 332.3 / 274.4
-     - ``lanes[1].row.branch[0].beam[0][6]``
-     - 36.2 (limit 44.4)
+     - 450.7 / 340.0 / 278.4
+     - ``topk.rank_value_q[0][64]``
+     - 39.3 (limit 44.4)
    * - ``pclk``
-     - 86.8 / 63.4 / 50.6
-     - ``status_crossing.dst_data[9]``
-     - 1.0 (limit 500)
+     - 86.7 / 63.3 / 50.5
+     - ``status_crossing.dst_data[18]``
+     - 0.9 (limit 500)
    * - ``tck``
-     - 102.1 / 73.5 / 57.5
-     - ``tap.data_shift[0]``
-     - 11.0 (limit 2,000)
+     - 101.8 / 73.3 / 57.3
+     - ``tap.instruction[3]``
+     - 11.5 (limit 2,000)
 
-Source: sign-off ``pass3`` (check ``clocks``).
+Source: sign-off ``pass5`` (check ``clocks``). Sign-off picks the register
+nearest the mean at each corner, so the typical and fast corners refer to
+other registers (for ``clk``, ``topk.rank_value_q[1][6]`` and
+``topk.rank_value_q[1][44]``).
 
 For the chip this means that the block's ``clk`` pin is a sink whose
-registers clock 438 ps after it at the slow corner and 274 ps at the fast
+registers clock 451 ps after it at the slow corner and 278 ps at the fast
 corner. The chip's tree should deliver the edge to the ``clk`` pin that
 much ahead of the chip's own registers that talk to the block, so that
 both sides see the edge together. The same holds for ``pclk`` and ``tck``,
@@ -225,71 +230,71 @@ weaker driver or a larger load needs its own check.
      - 578 in
      - 0
      - 284
-     - -38.5 (``s_axis_tdata[121]``)
-     - +16.3
+     - +20.3 (``s_axis_tuser[6]``)
+     - +6.3
    * - ``s_axis_tready``
      - ``clk``
      - 578 out
      - 0
      - 284
-     - +23.3
-     - +120.5
+     - +49.6
+     - +112.2
    * - report outputs (``m_axis_tdata``, ``tlast``, ``tvalid``)
      - ``clk``
      - 400 out
      - 0
      - 462
-     - +233.9
-     - +32.1
+     - +213.5
+     - +41.3
    * - ``m_axis_tready``
      - ``clk``
      - 400 in
      - 0
      - 462
-     - +63.1
-     - +102.9
+     - +93.3
+     - +19.3
    * - APB inputs
      - ``pclk``
      - 4,500 in
      - 0
      - 5,473
-     - +5,012.8
-     - +10.3
+     - +5,014.6
+     - +10.2
    * - APB outputs (``apb_prdata``, ``pready``, ``pslverr``)
      - ``pclk``
      - 4,500 out
      - 0
      - 5,473
-     - +579.1
+     - +579.3
      - +44.5
    * - ``tap_tms``, ``tap_tdi``
      - ``tck``
      - 16,000 in (40%)
      - 0
      - 23,973
-     - +23,763.7
-     - +9.3
+     - +23,764.4
+     - +8.4
    * - ``tap_tdo`` (from the falling edge)
      - ``tck``
      - 16,000 out (40%)
      - 0
      - 3,973
-     - +3,775.1
-     - +20,077.9
+     - +3,765.9
+     - +20,083.5
    * - ``scan_in``
      - ``clk``
      - 40% of the period (355.6, or 4,000 in ``shift``)
      - 0
      - 506 (5,973 in ``shift``)
-     - +147.5 (+5,614.2 in ``shift``)
-     - +22.6
+     - +171.0 (+5,637.7 in ``shift``)
+     - +9.7
    * - ``scan_out`` (``scan_out[15]`` on ``pclk``)
      - ``clk``
      - 40% of the period, as ``scan_in``
      - 0
      - as ``scan_in``
-     - +240.1 (+5,706.8 in ``shift``)
-     - +53.4
+     - +181.0 (+5,647.7 in ``shift``)
+     - +64.5
    * - ``scan_en``, ``test_mode``
      - ``clk``
      - 40% of the period
@@ -302,18 +307,18 @@ weaker driver or a larger load needs its own check.
      - 888.9 to every register, no hold check
      -
      -
-     - recovery +802.9 and +668.8, and in ``capture`` (straight to the
-       control flip-flops) +223.6 and +523.0
+     - recovery +801.4 and +661.1, and in ``capture`` (straight to the
+       control flip-flops) +220.1 and +524.7
      -
    * - ``trst_n``
      - none
      - 10,000, no hold check
      -
      -
-     - recovery +9,790.4
+     - recovery +9,788.4
      -
 
-Source: ``constraints/*_ports.sdc``, with slack from sign-off ``pass3`` in
+Source: ``constraints/*_ports.sdc``, with slack from sign-off ``pass5`` in
 ``func`` (setup at the slow corner, hold at the worst of the three
 corners), and in ``shift`` where named. ``capture`` and ``bist`` give the
 same port figures as ``func``. The APB read data is combinational from
@@ -323,10 +328,11 @@ is why its setup slack is the smallest on ``pclk``. ``scan_en`` and
 ``test_mode`` are held by case analysis in each mode, so the tester sets
 them well ahead of the next clock edge.
 
-The sample stream misses its budget by 38.5 ps at the slow corner on 66
-input registers (see What was not met or checked). Until that is closed,
-the chip must deliver the sample stream within 539 ps of the mean
-arrival, not 578 ps.
+The sample stream meets its budget at every corner in sign-off ``pass5``,
+with 20.3 ps of setup slack at the slow corner and 6.3 ps of hold slack at
+the fast corner, so the chip may take the whole 578 ps. Run ``route-4``
+had missed it by 38.5 ps on 66 registers (sign-off ``pass3``), and the
+539 ps asked for then no longer applies.
 
 Hold at the block's inputs
 --------------------------
@@ -338,21 +344,20 @@ is:
 
 .. code-block:: text
 
-   driver clock arrival + clock-to-output + wire to the pin >= block's mean arrival (274 ps after the clk pin)
+   driver clock arrival + clock-to-output + wire to the pin >= block's mean arrival (278 ps after the clk pin)
 
 If the chip's tree clocks the driver at the block's mean, any real driver
 meets it. If the driver's clock is early by some amount against that mean,
 its shortest path to the pin must be at least that long at the fast
-corner, or the chip adds delay there. The block keeps 16.3 ps of hold
-margin at the sample stream's registers and 102.9 ps at ``m_axis_tready``
-beyond this (``pass3``), which the chip should not plan on. The sample
-stream's registers clock up to about 75 ps after the reference register at
-the fast corner (run record of ``route-4``, The sample port's
-registers). The block's own hold buffers cover that, so the chip need
-not.
+corner, or the chip adds delay there. The block keeps 6.3 ps of hold
+margin at the sample stream's registers and 19.3 ps at ``m_axis_tready``
+beyond this (``pass5``), which the chip should not plan on. The sample
+stream's registers clock from 23.8 ps before to 10.0 ps after the mean of
+all registers at the fast corner (``make clock-groups`` on ``route-6``).
+The block's own hold buffers cover that, so the chip need not.
 
 The outputs are held to the same rule from the other side: a block output
-changes no earlier than the mean arrival, with 32.1 ps to spare on the
+changes no earlier than the mean arrival, with 41.3 ps to spare on the
 report stream at the fast corner. A chip register that takes a block
 output and clocks later than the block's mean needs that lateness, plus
 its hold time, in the path from the pin.
@@ -387,7 +392,7 @@ alone, so the three need no order: they may be asserted together at power
 up and released in any order, or pulsed one at a time in operation. The
 testbench runs each alone in mid-traffic and all three together
 (``reset_core``, ``reset_apb``, ``reset_tap``, ``reset_all``, 17 of 17
-items in sign-off ``pass3``). ``clk`` and ``pclk`` must run during their
+items in sign-off ``pass5``). ``clk`` and ``pclk`` must run during their
 resets, since the control flip-flops take them synchronously. After
 ``rst_n``, and while and after ``presetn``, ``s_axis_tready`` stays low
 until the configuration has crossed from APB, at most 6 ``pclk`` and 6
@@ -455,23 +460,23 @@ this grid.
      - value
      - source
    * - power at the workload, typical corner (0.7 V)
-     - 104.2 mW (clock 26.3, registers 26.7, logic 27.2, SRAMs 24.0 as an
+     - 104.3 mW (clock 26.8, registers 27.1, logic 26.3, SRAMs 24.0 as an
        estimate), of which leakage 1.4
-     - sign-off ``pass3``
+     - sign-off ``pass5``
    * - current at the workload
      - 149 mA, about 12.4 mA a bump of each rail
-     - ``pass3`` power over 0.7 V, 12 bumps of each rail
+     - ``pass5`` power over 0.7 V, 12 bumps of each rail
    * - static drop at the workload
-     - VDD 1.90% (13.3 mV), VSS 1.66% (11.6 mV)
-     - sign-off ``pass3``
+     - VDD 1.83% (12.8 mV), VSS 1.58% (11.1 mV)
+     - sign-off ``pass5``
    * - the chip's budget
      - 3% per rail at 1.25 times the workload's power
      - the requirements
    * - the block's share at 1.25 times the workload
-     - VDD 2.38% (79% of the budget), VSS 2.08% (69%)
-     - ``pass3`` drop times 1.25
+     - VDD 2.29% (76% of the budget), VSS 1.98% (66%)
+     - ``pass5`` drop times 1.25
    * - left for the chip above the pads
-     - VDD 0.62% (4.4 mV), VSS 0.92% (6.5 mV)
+     - VDD 0.71% (5.0 mV), VSS 1.02% (7.1 mV)
      - the budget less the block's share
 
 The workload is the testbench's sustained sounding run with both lanes
@@ -512,7 +517,7 @@ speed. It stops the sample stream at a snapshot boundary (``s_axis_tready``
 low), waits until the core is idle, runs March C- on the nine macros in
 about 3,300 ``clk`` cycles, and then reads out through BIST_STATUS. The
 final netlist passes on clean macro models and names each of the nine
-macros with a stuck bit (``make netlist-bist`` on ``route-4``, 10 of 10
+macros with a stuck bit (``make netlist-bist`` on ``route-6``, 10 of 10
 runs).
 
 .. list-table::
@@ -545,7 +550,7 @@ runs).
    * - mission mode
      - ``scan_en`` and ``test_mode`` low
 
-Source: ``make chain-balance`` and ``make netlist-scan`` on ``route-4``
+Source: ``make chain-balance`` and ``make netlist-scan`` on ``route-6``
 (shift through all 16 chains of the final netlist at their ScanDEF
 lengths). The scan flops have only an inverted output, so a chain of odd
 length inverts. The ScanDEF gives each chain's order.
@@ -562,27 +567,32 @@ own, so these figures are estimates:
    * - figure
      - what stands in for a real view
      - source
-   * - SRAM power, 24.0 mW of the 104.2 mW
+   * - SRAM power, 24.0 mW of the 104.3 mW
      - 2.5 mW for each 64x256 and 3 mW for each 256x128, the
        specification's estimate
-     - sign-off ``pass3``
-   * - static drop, 1.90% and 1.66%
+     - sign-off ``pass5``
+   * - static drop, 1.83% and 1.58%
      - the power above
-     - sign-off ``pass3``
+     - sign-off ``pass5``
    * - setup and hold on every path into and out of the nine macros, at
        the slow and fast corners
      - the typical view with a 10% derate each way
-     - sign-off ``pass3``
+     - sign-off ``pass5``
 
 What was not met or checked
 ---------------------------
 
-Not met in sign-off ``pass3``:
+Not met in sign-off ``pass5``:
 
-- Setup at the sample stream's input registers, -38.5 ps at the slow
-  corner on 66 registers (``s_axis_tdata`` and ``s_axis_tuser`` into
-  ``ingest.pin_data_q`` and ``ingest.pin_user_q``).
-- Hold of -3.7 ps at the fast corner on one register inside the block.
+- Hold of -12.1 ps at the fast corner on 3 accumulator registers inside
+  the block, in every mode (worst
+  ``accumulator.g_lane[1].g_position[4].sum_q[62]``). Setup is met, with
+  at least 6.7 ps of slack (slow corner).
+
+Not met in ``make clock-tree`` on ``route-6``:
+
+- Register skew of ``clk``, 110.2 ps at the slow corner and 101.9 ps at
+  the fast one, against 100 ps (run ``route-4`` had 92.2 and 93.2 ps).
 
 Not checked:
 
@@ -591,8 +601,9 @@ Not checked:
   at the pins with no latency)
 - the timing models with the 5% derates of sign-off, which OpenSTA leaves
   out of a model (the chip adds that margin for the block's inside), and
-  the abstract and models of the final run (those in ``views/`` are of
-  run ``route-4``)
+  the read-back of the abstract and models in ``views/``, which are of run
+  ``route-6`` while ``make handoff-check`` last read those of run
+  ``route-4``
 - drop with the bumps, the package or the chip's grid, dynamic drop and
   electromigration
 - crosstalk on signal wires
