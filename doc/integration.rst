@@ -600,10 +600,7 @@ Not checked:
   analysis assumes a ``BUFx2`` driver, 10 fF loads and clocks that arrive
   at the pins with no latency)
 - the timing models with the 5% derates of sign-off, which OpenSTA leaves
-  out of a model (the chip adds that margin for the block's inside), and
-  the read-back of the abstract and models in ``views/``, which are of run
-  ``route-6`` while ``make handoff-check`` last read those of run
-  ``route-4``
+  out of a model (the chip adds that margin for the block's inside)
 - drop with the bumps, the package or the chip's grid, dynamic drop and
   electromigration
 - crosstalk on signal wires

@@ -149,8 +149,9 @@ Open and not a sign-off item:
   coverage and mutant checks but not in `bench`, which takes the 12 runs of
   the design's run list;
 - the Liberty models leave out sign-off's 5% derates (`views/README.rst`);
-- the integration notes give `route-4`'s figures; `route-5`'s and
-  `route-6`'s were not put in yet;
+- the integration notes give `route-6`'s and `pass5`'s figures, but for
+  the pin table, which was read back from `route-4`'s DEF (the pins have
+  not moved since);
 - the figures come from a run that reused `route-4`'s synthesis and
   placement, whose tree and global route were built in a work folder and
   copied in, and whose ECO took over `route-5`'s first pass and ran its
