@@ -110,15 +110,17 @@ if {$setup >= $eco_guard && $hold >= $eco_guard} {
 } elseif {$eco_pass > 1} {
   # After the first route, a pass only swaps threshold voltages, which needs no new wire
   # (flow/eco_swap.tcl): a second full repair would be followed by another route of the
-  # whole design, which moves the paths again. The database is written as it stands,
+  # whole design, which moves the paths again. Clock cells are swapped last, on the
+  # hold misses that the swaps of gates and registers leave. The database is written as it stands,
   # with its wires, and the next pass reads it. A pass that finds nothing to swap ends
   # the stage, and what is left stands in the final report and sign-off.
   source [file join [file dirname [info script]] eco_swap.tcl]
   set hold_swaps [eco_swap::repair min $eco_swap_margin 1000]
   set setup_swaps [eco_swap::repair max $eco_swap_margin 1000]
-  utl::report "ECO: $hold_swaps swaps for hold, $setup_swaps for setup"
+  set clock_swaps [eco_swap::clock_repair $eco_swap_margin [expr {$eco_guard + $eco_swap_margin}] 20]
+  utl::report "ECO: $hold_swaps swaps for hold, $setup_swaps for setup, $clock_swaps of clock cells"
   eco_report_corners "after the swaps"
-  if {$hold_swaps + $setup_swaps > 0} {
+  if {$hold_swaps + $setup_swaps + $clock_swaps > 0} {
     set eco_status swapped
   } else {
     utl::report "ECO: pass $eco_pass found nothing to swap: the guard of $eco_guard ps is not met"

@@ -118,3 +118,126 @@ proc eco_swap::repair {delay margin_ps max_swaps} {
   }
   return $swaps
 }
+
+# Clock cells on the paths that still miss hold
+# Where a path still misses hold after the swaps above, the launching register's clock
+# cells may be made one step slower, or the capturing register's one step faster. Such a swap moves every register below the cell, so it is kept only if
+# the misses under the margin shrink and the worst setup stays above its floor at every
+# corner loaded, and undone otherwise. Port paths count among both, so the ports keep
+# their slack too.
+
+# The clock cells that feed a register's clock pin, nearest first, up to the given depth
+proc eco_swap::clock_cells {register_pin depth} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $register_pin]]]
+  set iterm [$inst findITerm CLK]
+  set cells {}
+  if {$iterm eq "NULL"} {
+    return $cells
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength $cells] < $depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input A
+    } elseif {[string match ICG* $master]} {
+      set input CLK
+    } else {
+      break
+    }
+    lappend cells [$driver getName]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return $cells
+}
+
+# Hold misses under the margin (endpoint, startpoint, slack) and their total shortfall
+proc eco_swap::hold_misses {margin_ps} {
+  set misses {}
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin_ps \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    set end [get_full_name [get_property $path_end endpoint]]
+    set start [get_full_name [get_property $path_end startpoint]]
+    lappend misses [list $end $start $slack]
+    set total [expr {$total + $margin_ps - $slack}]
+  }
+  return [list $misses $total]
+}
+
+proc eco_swap::worst_setup {} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    return 1e6
+  }
+  return [get_property $path slack]
+}
+
+proc eco_swap::clock_repair {margin_ps setup_floor_ps max_swaps} {
+  variable slower
+  variable faster
+  set swaps 0
+  set tried [dict create]
+  for {set round 0} {$round < 10 && $swaps < $max_swaps} {incr round} {
+    lassign [hold_misses $margin_ps] misses total
+    if {![llength $misses]} {
+      break
+    }
+    set changed 0
+    foreach miss $misses {
+      lassign $miss end start slack
+      set candidates {}
+      if {[string first / $start] >= 0} {
+        foreach name [clock_cells $start 3] {
+          lappend candidates [list $name $slower]
+        }
+      }
+      foreach name [clock_cells $end 3] {
+        lappend candidates [list $name $faster]
+      }
+      foreach candidate $candidates {
+        lassign $candidate name steps
+        set inst [[ord::get_db_block] findInst $name]
+        set from [[$inst getMaster] getName]
+        set key "$name $from"
+        if {[dict exists $tried $key]} {
+          continue
+        }
+        dict set tried $key 1
+        set target [variant $from $steps]
+        if {$target eq ""} {
+          continue
+        }
+        set setup_before [worst_setup]
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        lassign [hold_misses $margin_ps] after_misses after_total
+        set setup_after [worst_setup]
+        set floor [expr {min($setup_before, $setup_floor_ps)}]
+        if {$after_total < $total - 0.5 && $setup_after >= $floor} {
+          utl::report [format "ECO clock swap: %s %s to %s, hold misses %.1f to %.1f ps, setup %.1f to %.1f ps" \
+            $name $from $target $total $after_total $setup_before $setup_after]
+          incr swaps
+          incr changed
+          set total $after_total
+          break
+        }
+        $inst swapMaster [[ord::get_db] findMaster $from]
+        utl::report [format "ECO clock swap refused: %s %s to %s, hold misses %.1f to %.1f ps, setup %.1f to %.1f ps" \
+          $name $from $target $total $after_total $setup_before $setup_after]
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $swaps
+}
