@@ -1,7 +1,8 @@
-# Read-back of one timing model in OpenSTA, and its setup figure for the probe port
-# against the full netlist's at the same mode and corner
+# Read-back of one timing model in OpenSTA, and its probe figures against the full
+# netlist's at the same mode and corner
 
 set port $::env(HANDOFF_PROBE_PORT)
+set output $::env(HANDOFF_PROBE_OUTPUT)
 set clock $::env(HANDOFF_PROBE_CLOCK)
 set tolerance $::env(HANDOFF_TOLERANCE_PS)
 set work $::env(HANDOFF_CHECK_WORK)
@@ -46,24 +47,41 @@ if {[catch {read_verilog [file join $work $run.probe.v]; link_design handoff_pro
 }
 puts "Model $run: [llength $names] port groups, $model_pins Liberty pins"
 
-# Setup figure
-set figures [open [file join $work $run.figures]]
-lassign [gets $figures] period derated plain
+# Figures of the full netlist
+if {[catch {open $::env(HANDOFF_FIGURES_FILE)} figures]} {
+  fail "no figures of the full netlist for $run: $figures"
+}
+set full [join [lsearch -all -inline -not [split [read $figures] \n] #*]]
 close $figures
-# The model's checks count from its clock pin, with the block's clock tree inside them.
-# With an ideal clock OpenSTA would take that tree's delay off again, so the clock is
-# propagated, as it is on a chip with its tree built.
-create_clock -name $clock -period $period [get_ports $clock]
+if {[catch {dict get $full plain output}] || [catch {dict get $full derated output}]} {
+  fail "figures of the full netlist for $run cannot be read"
+}
+
+# Probe figures
+# As in the full netlist, the probe ports have no driving cells and the probe output
+# no load. The model's checks count from its clock pin, with the block's clock tree
+# inside them. With an ideal clock OpenSTA would take that tree's delay off again, so
+# the clock is propagated, as it is on a chip with its tree built.
+create_clock -name $clock -period [dict get $full period] [get_ports $clock]
 set_propagated_clock [get_clocks $clock]
 set_input_delay 0 -clock $clock [get_ports $port]
-set paths [find_timing_paths -from [get_ports $port] -path_delay max]
-if {![llength $paths]} {
-  fail "model $run has no setup arc from $port"
+set_output_delay 0 -clock $clock [get_ports $output]
+source [file join [file dirname [info script]] probe_figures.tcl]
+set model [probe_figures $port $output $clock]
+
+set differences 0
+foreach {name label} [list setup "setup of $port" hold "hold of $port" output "delay from $clock to $output"] {
+  set figure [dict get $model $name]
+  set plain [dict get $full plain $name]
+  puts [format "%s at %s: model %.2f ps, full netlist %.2f ps without derates (%.2f ps with)" \
+    [string totitle $label 0 0] $run $figure $plain [dict get $full derated $name]]
+  if {abs($figure - $plain) > $tolerance} {
+    puts [format "FAIL: model %s differs from the full netlist by %.2f ps in the %s" \
+      $run [expr {$figure - $plain}] $label]
+    incr differences
+  }
 }
-set figure [expr {$period - [get_property [lindex $paths 0] slack]}]
-puts [format "Setup of %s at %s: model %.2f ps, full netlist %.2f ps without derates (%.2f ps with)" \
-  $port $run $figure $plain $derated]
-if {abs($figure - $plain) > $tolerance} {
-  fail [format "model %s differs from the full netlist by %.2f ps on %s" $run [expr {$figure - $plain}] $port]
+if {$differences} {
+  exit 1
 }
 puts "Model $run agrees within $tolerance ps"

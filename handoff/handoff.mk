@@ -36,13 +36,15 @@ HANDOFF_PHYSICAL_NETLIST = $(HANDOFF_DIR)/verilog/beam_selector_physical.v
 HANDOFF_LIBS = $(foreach run,$(call handoff_runs,$(HANDOFF_MODEL_MODES)),$(HANDOFF_DIR)/lib/beam_selector_$(run).lib)
 HANDOFF_SDCS = $(foreach run,$(call handoff_runs,$(HANDOFF_MODES)),$(HANDOFF_DIR)/sdc/beam_selector_$(run).sdc)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/beam_selector_$(corner).spef)
+HANDOFF_MODELS = $(foreach run,$(call handoff_runs,$(HANDOFF_MODES)),$(HANDOFF_WORK)/models/beam_selector_$(run).lib)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/gds/beam_selector.gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
 	$(HANDOFF_PHYSICAL_NETLIST) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 
 .PHONY: handoff handoff-check handoff-check-gds handoff-check-layout handoff-check-timing handoff-commit handoff-selftest
 
 # The test program's chain order and TAP map come from handoff-test (tb/netlist/netlist.mk).
-handoff: $(HANDOFF_VIEWS)
+# The bist models are built only for handoff-check, which compares them with func's.
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS)
 	$(MAKE) --no-print-directory handoff-test CHAIN_DATABASE=$(HANDOFF_ODB) SCANDEF=$(HANDOFF_SCANDEF) \
 	    HANDOFF_TEST=$(HANDOFF_DIR)/test
 
@@ -83,22 +85,35 @@ $(HANDOFF_LIBERTY)/%.lib: $(HANDOFF_KIT_LIBERTY)/%.lib
 	@grep -q '$(HANDOFF_CLOCK_GATE_CONDITION)' $< || { echo "FAIL: $< has no clock gate condition"; exit 1; }
 	sed 's/^ *$(HANDOFF_CLOCK_GATE_CONDITION)$$//' $< > $@
 
-# Timing models and constraints
-# One session for each mode and corner writes the constraints as applied and the model,
-# which is handed off for the modes in HANDOFF_MODEL_MODES.
-$(HANDOFF_DIR)/sdc/beam_selector_%.sdc $(HANDOFF_WORK)/models/beam_selector_%.lib: $(HANDOFF_ODB) \
-	    $(HANDOFF_SPEF) $(HANDOFF_SEQUENTIAL) handoff/timing_views.tcl handoff/corner_liberty.tcl
-	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)/models $(HANDOFF_WORK)/logs
+# Constraints as applied
+# One session for each mode and corner writes the constraints as sign-off applies them.
+$(HANDOFF_DIR)/sdc/beam_selector_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_SEQUENTIAL) \
+	    handoff/timing_views.tcl handoff/corner_liberty.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	$(HANDOFF_OPENROAD) RUN_SCRIPT=$(CURDIR)/handoff/timing_views.tcl RUN_LOG_NAME_STEM=timing_$* \
 	    HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
 	    HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
 	    HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) HANDOFF_LIBERTY=$(abspath $(HANDOFF_LIBERTY)) \
-	    HANDOFF_SDC_OUT=$(abspath $(HANDOFF_DIR)/sdc/beam_selector_$*.sdc) \
-	    HANDOFF_LIB_OUT=$(abspath $(HANDOFF_WORK)/models/beam_selector_$*.lib) > /dev/null \
+	    HANDOFF_SDC_OUT=$(abspath $@) > /dev/null \
 	    || { tail -20 $(HANDOFF_WORK)/logs/timing_$*.log; exit 1; }
 	@grep -A2 '^Mode ' $(HANDOFF_WORK)/logs/timing_$*.log
 
-.SECONDARY: $(foreach run,$(call handoff_runs,$(HANDOFF_MODES)),$(HANDOFF_WORK)/models/beam_selector_$(run).lib)
+# Timing models
+# A second session builds each model from those constraints without the port drives
+# and loads, which OpenSTA cannot take back once they are set. Models are handed off
+# for the modes in HANDOFF_MODEL_MODES.
+$(HANDOFF_WORK)/models/beam_selector_%.lib: $(HANDOFF_DIR)/sdc/beam_selector_%.sdc $(HANDOFF_ODB) \
+	    $(HANDOFF_SPEF) $(HANDOFF_SEQUENTIAL) handoff/timing_model.tcl handoff/corner_liberty.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	$(HANDOFF_OPENROAD) RUN_SCRIPT=$(CURDIR)/handoff/timing_model.tcl RUN_LOG_NAME_STEM=model_$* \
+	    HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
+	    HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
+	    HANDOFF_LIBERTY=$(abspath $(HANDOFF_LIBERTY)) HANDOFF_SDC_FILE=$(abspath $<) \
+	    HANDOFF_MODEL_SDC=$(abspath $(@D)/beam_selector_$*.sdc) HANDOFF_LIB_OUT=$(abspath $@) > /dev/null \
+	    || { tail -20 $(HANDOFF_WORK)/logs/model_$*.log; exit 1; }
+	@grep '^Model ' $(HANDOFF_WORK)/logs/model_$*.log
+
+.SECONDARY: $(HANDOFF_MODELS)
 
 $(HANDOFF_DIR)/lib/beam_selector_%.lib: $(HANDOFF_WORK)/models/beam_selector_%.lib
 	@mkdir -p $(@D)
@@ -107,12 +122,16 @@ $(HANDOFF_DIR)/lib/beam_selector_%.lib: $(HANDOFF_WORK)/models/beam_selector_%.l
 # Checks
 # Each view is read back: the LEF against the database, the netlists in Yosys against
 # the database's instance counts, and for each model the netlist, SPEF and SDC of its
-# mode and corner in one session, whose setup figure for the mode's probe port is then
-# held against the model's. Every part runs, and the target fails if any part failed.
+# mode and corner in one session, whose setup and hold figures for the mode's probe
+# input and delay to its probe output are then held against the model's. Every part
+# runs, and the target fails if any part failed.
 HANDOFF_CHECK = $(HANDOFF_WORK)/check
 HANDOFF_PROBE_PORT_func = s_axis_tvalid
 HANDOFF_PROBE_PORT_shift = scan_in[0]
 HANDOFF_PROBE_PORT_capture = s_axis_tvalid
+HANDOFF_PROBE_OUTPUT_func = m_axis_tvalid
+HANDOFF_PROBE_OUTPUT_shift = scan_out[0]
+HANDOFF_PROBE_OUTPUT_capture = m_axis_tvalid
 HANDOFF_TOLERANCE_PS = 3
 HANDOFF_LEF_FILE ?= $(HANDOFF_LEF)
 
@@ -157,6 +176,7 @@ $(HANDOFF_CHECK)/%.passed: $(HANDOFF_SEQUENTIAL)
 	@$(HANDOFF_OPENROAD) RUN_SCRIPT=$(CURDIR)/handoff/check_timing_views.tcl RUN_LOG_NAME_STEM=check_$* \
 	    HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
 	    HANDOFF_PROBE_PORT='$(HANDOFF_PROBE_PORT_$(call mode_of,$*))' HANDOFF_PROBE_CLOCK=clk \
+	    HANDOFF_PROBE_OUTPUT='$(HANDOFF_PROBE_OUTPUT_$(call mode_of,$*))' \
 	    HANDOFF_LIBERTY=$(abspath $(HANDOFF_LIBERTY)) HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) \
 	    HANDOFF_SPEF_FILE=$(abspath $(HANDOFF_DIR)/spef/beam_selector_$(call corner_of,$*).spef) \
 	    HANDOFF_SDC_FILE=$(abspath $(HANDOFF_DIR)/sdc/beam_selector_$*.sdc) \
@@ -164,8 +184,9 @@ $(HANDOFF_CHECK)/%.passed: $(HANDOFF_SEQUENTIAL)
 	grep -E '^(FAIL|SPEF|SDC|Full|  no|\[ERROR)' $(@D)/$*.log; exit $$status
 	@HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
 	    HANDOFF_PROBE_PORT='$(HANDOFF_PROBE_PORT_$(call mode_of,$*))' HANDOFF_PROBE_CLOCK=clk \
+	    HANDOFF_PROBE_OUTPUT='$(HANDOFF_PROBE_OUTPUT_$(call mode_of,$*))' \
 	    HANDOFF_LIB_FILE=$(HANDOFF_DIR)/lib/beam_selector_$*.lib HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
-	    HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) HANDOFF_CHECK_WORK=$(@D) \
+	    HANDOFF_FIGURES_FILE=$(@D)/$*.figures HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) HANDOFF_CHECK_WORK=$(@D) \
 	    sta -no_splash -exit handoff/check_model.tcl
 	@touch $@
 
@@ -190,9 +211,10 @@ handoff-commit: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 	cp $^ $(HANDOFF_COMMITTED)/
 
 # Self-test on the small inputs under tests/cases/handoff_views
-# The abstract and netlists of the tiny layout must pass the checks. The truncated LEF,
-# a LEF of another size, a truncated netlist, GDS and model must each fail, and for the
-# reason named.
+# The abstract and netlists of the tiny layout must pass the checks, and so must the
+# probe pins of a model against its full netlist's figures. The truncated LEF, a LEF of
+# another size, a truncated netlist, GDS and model, and a model that carries the clock
+# port's driver must each fail, and for the reason named.
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
 HANDOFF_CASES = tests/cases/handoff_views
 HANDOFF_TINY = HANDOFF_ODB=$(HANDOFF_CASES)/tiny.def HANDOFF_DIE='0 0 25.92 15.12' \
@@ -200,6 +222,10 @@ HANDOFF_TINY = HANDOFF_ODB=$(HANDOFF_CASES)/tiny.def HANDOFF_DIE='0 0 25.92 15.1
 	HANDOFF_DIR=$(HANDOFF_SELFTEST)/views HANDOFF_WORK=$(HANDOFF_SELFTEST)/work
 HANDOFF_TINY_LEF = $(HANDOFF_SELFTEST)/views/lef/beam_selector.lef
 HANDOFF_KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+HANDOFF_PROBE_CASE = HANDOFF_MODE=func HANDOFF_CORNER=fast HANDOFF_PROBE_PORT=s_axis_tvalid \
+	HANDOFF_PROBE_OUTPUT=m_axis_tvalid HANDOFF_PROBE_CLOCK=clk HANDOFF_NETLIST=$(HANDOFF_CASES)/probe_ports.v \
+	HANDOFF_FIGURES_FILE=$(HANDOFF_CASES)/func_fast.figures HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	HANDOFF_CHECK_WORK=$(HANDOFF_SELFTEST)
 
 define handoff_expect_pass
 	@echo "handoff-selftest $(1)"; \
@@ -234,7 +260,13 @@ handoff-selftest:
 	    HANDOFF_GDS_FILE=$(HANDOFF_SELFTEST)/truncated.gds,cannot be read)
 	head -n 300 $(HANDOFF_COMMITTED)/beam_selector_func_slow.lib > $(HANDOFF_SELFTEST)/truncated.lib
 	$(call handoff_expect_failure,model_truncated,HANDOFF_MODE=func HANDOFF_CORNER=slow \
-	    HANDOFF_PROBE_PORT=s_axis_tvalid HANDOFF_PROBE_CLOCK=clk HANDOFF_LIB_FILE=$(HANDOFF_SELFTEST)/truncated.lib \
+	    HANDOFF_PROBE_PORT=s_axis_tvalid HANDOFF_PROBE_OUTPUT=m_axis_tvalid HANDOFF_PROBE_CLOCK=clk \
+	    HANDOFF_LIB_FILE=$(HANDOFF_SELFTEST)/truncated.lib \
 	    HANDOFF_NETLIST=$(HANDOFF_SELFTEST)/views/verilog/beam_selector.v HANDOFF_TOLERANCE_PS=3 \
 	    HANDOFF_CHECK_WORK=$(HANDOFF_SELFTEST) sta -no_splash -exit handoff/check_model.tcl,FAIL: model func_slow cannot be read)
+	$(call handoff_expect_pass,model_fast,$(HANDOFF_PROBE_CASE) HANDOFF_LIB_FILE=$(HANDOFF_CASES)/func_fast.lib \
+	    sta -no_splash -exit handoff/check_model.tcl)
+	$(call handoff_expect_failure,model_clock_driver,$(HANDOFF_PROBE_CASE) \
+	    HANDOFF_LIB_FILE=$(HANDOFF_CASES)/func_fast_clock_driver.lib \
+	    sta -no_splash -exit handoff/check_model.tcl,FAIL: model func_fast differs from the full netlist)
 	@echo "handoff-selftest passed"

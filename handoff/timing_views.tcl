@@ -1,4 +1,4 @@
-# Timing model and applied constraints of one mode at one corner
+# Constraints of one mode at one corner as sign-off applies them
 
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
@@ -24,9 +24,3 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 write_sdc -no_timestamp $::env(HANDOFF_SDC_OUT)
-
-# Timing model
-# OpenSTA sets the port delays, loads and derates aside while it builds the model, so
-# the model holds the block's own delays, without the 5% derates.
-write_timing_model -library_name beam_selector_${mode}_$corner -cell_name beam_selector \
-  $::env(HANDOFF_LIB_OUT)
