@@ -10,12 +10,13 @@ two of them, one per carrier. What each port does is given in the
 interface specification. This note gives what the chip needs to place,
 clock, power and test the block.
 
-The figures come from run ``route-6`` and its sign-off run ``pass5``
-unless a row names another source. The design is not signed off, since
-``pass5`` leaves slack open with hold at -12.1 ps at the fast corner on 3
-endpoints inside the block (see What was not met or checked). Each table
-names its run, so that a later run replaces the figures one table at a
-time.
+The figures come from run ``route-7`` and its sign-off run ``pass6``
+unless a row names another source. Sign-off ``pass6`` meets setup and hold
+in every mode and corner, with at least 6.7 ps of setup slack (slow corner)
+and 2.2 ps of hold slack (fast corner). The design is still not signed off,
+since ``pass6`` failed on a leftover entry of the expected failures (see
+What was not met or checked). Each table names its run, so that a later
+run replaces the figures one table at a time.
 
 Hand-off
 --------
@@ -78,7 +79,7 @@ and east edges and from the west end of the north and south edges.
      - ``s_axis_tdata[255:0]``, ``s_axis_tuser[6:0]``, ``s_axis_tlast``,
        ``s_axis_tvalid``, ``s_axis_tready``
      - 266
-     - 10.572 to 193.808, 0.69 apart
+     - 10.572 to 193.808, about 0.69 apart
      - M4, M6
    * - east
      - ``tap_tdo``, ``tap_tdi``, ``tap_tms``, ``tck``, ``trst_n``
@@ -119,9 +120,10 @@ and east edges and from the west end of the north and south edges.
      - 158.268 to 270.928
      - M5, M7
 
-Source: ``flow/pins.tcl``, read back from the DEF of run ``route-4``
-(457 signal pins). ``VDD`` and ``VSS`` are pins on M9, 45 straps each over
-the height of the core (see Power).
+Source: ``flow/pins.tcl``, read back from the final DEF of run
+``route-7`` (457 signal pins, where run ``route-4`` had them). ``VDD`` and
+``VSS`` are pins on M9, 45 straps each over the height of the core (see
+Power).
 
 Clocks
 ------
@@ -142,9 +144,9 @@ which are the same in every mode.
    * - ``clk``
      - 888.9 ps (10 ns in ``shift``)
      - 19,995 and 9 macros
-     - 412.3 / 485.8 / 549.4
-     - 241.1 / 299.8 / 356.4
-     - 110.2 / 101.9
+     - 412.3 / 485.8 / 549.6
+     - 241.1 / 299.8 / 356.6
+     - 110.4 / 102.1
    * - ``pclk``
      - 10 ns
      - 58
@@ -158,49 +160,76 @@ which are the same in every mode.
      - 57.6 / 61.8 / 69.9
      - 17.3 / 12.3
 
-Source: ``make clock-tree`` on the final database of run ``route-6``, with
-its own extraction. The SRAM clocks are 33.2 to 75.2 ps ahead of the mean
+Source: ``make clock-tree`` on the final database of run ``route-7``, with
+its own extraction. Its figures are late arrivals, with the 5% derate of
+the constraints. The SRAM clocks are 33.2 to 75.2 ps ahead of the mean
 at the slow corner and 38.8 to 62.8 ps at the fast corner, and the SRAM
-read registers 26.6 to 79.1 ps and 19.1 to 58.8 ps, on purpose (design
+read registers 26.6 to 79.0 ps and 19.1 to 58.8 ps, on purpose (design
 specification, Clock tree). They are left out of the skew.
 
-The port budgets count from the mean arrival as sign-off measures it, on
-its own extraction, which reads the ``clk`` tree about 35 ps faster at the
-slow corner than ``make clock-tree``. We have not read where the two
-differ.
-Each clock's port delays are referred to the register nearest that mean
-(``-reference_pin``).
+The port budgets count from the mean arrival as sign-off measures it,
+midway between each register's early and late arrival. For ``clk`` this
+mean lies 35.1 ps below the mean of ``make clock-tree`` at the slow corner
+and 21.4 ps at the fast corner. The gap is the spread between early and
+late arrival and not the extraction, since the late arrivals on sign-off's
+own extraction of ``pass6`` average 485.8 and 299.8 ps, as in the table
+above. Each clock's port delays are referred to the register nearest the
+mean (``-reference_pin``).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - mean arrival, slow / typical / fast (ps)
+     - mean arrival from the driver's input, slow / typical / fast (ps)
+     - mean arrival from the pin, slow / typical / fast (ps)
      - reference register, slow corner
      - port registers off the mean, at most (ps)
    * - ``clk``
      - 450.7 / 340.0 / 278.4
-     - ``topk.rank_value_q[0][64]``
+     - 388.9 / 304.9 / 257.0
+     - ``lanes[1].row.branch[0].difference[0][20]``
      - 39.3 (limit 44.4)
    * - ``pclk``
      - 86.7 / 63.3 / 50.5
+     - 58.3 / 45.8 / 38.8
      - ``status_crossing.dst_data[18]``
      - 0.9 (limit 500)
    * - ``tck``
      - 101.8 / 73.3 / 57.3
+     - 61.3 / 48.5 / 41.4
      - ``tap.instruction[3]``
      - 11.5 (limit 2,000)
 
-Source: sign-off ``pass5`` (check ``clocks``). Sign-off picks the register
-nearest the mean at each corner, so the typical and fast corners refer to
-other registers (for ``clk``, ``topk.rank_value_q[1][6]`` and
-``topk.rank_value_q[1][44]``).
+Source: sign-off ``pass6`` (check ``clocks``) for the arrival from the
+driver's input and the port registers. The arrival from the pin is the
+same mean, read with OpenSTA on the database and extraction of ``pass6``
+from the constraints less their ``set_driving_cell`` lines. Sign-off picks
+the register nearest the mean at each corner, so the typical and fast
+corners refer to other registers (for ``clk``,
+``column.odd_branch.s5_saved[0][17]`` and
+``store.g_row[1].sram.word_q[134]``).
+
+Every arrival in this section counts from the input of the
+``BUFx2_ASAP7_75t_R`` that the constraints put in front of each input pin,
+clocks included, since sign-off and ``make clock-tree`` both time the block
+with the port drivers. The chip drives ``clk`` from its own tree, and the
+timing models are built without the port drivers (see the views README),
+so for the chip the arrival from the pin is the one that counts. With a
+sharp edge at the pin, the mean ``clk`` arrival is 61.8, 35.0 and 21.4 ps
+earlier at the slow, typical and fast corners. Of this, 47.5, 30.1 and
+21.1 ps are the driver's own delay, and the rest is the time its slow edge
+(about 120, 80 and 57 ps) costs the first buffer of the tree. The models
+give the insertion delay as one figure for a sharp edge, so the chip
+allows for its own edge at the pin. An edge as slow as the ``BUFx2``'s
+costs 14.3 ps at the slow corner and 0.3 ps at the fast one.
 
 For the chip this means that the block's ``clk`` pin is a sink whose
-registers clock 451 ps after it at the slow corner and 278 ps at the fast
-corner. The chip's tree should deliver the edge to the ``clk`` pin that
-much ahead of the chip's own registers that talk to the block, so that
-both sides see the edge together. The same holds for ``pclk`` and ``tck``,
+registers clock, on average, 389 ps after a sharp edge at the pin at the
+slow corner and 257 ps at the fast corner (451 and 278 ps from the input
+of the ``BUFx2`` in front of the pin, as sign-off counts them). The chip's
+tree should deliver the edge to the ``clk`` pin that much ahead of the
+chip's own registers that talk to the block, so that both sides see the
+edge together. The same holds for ``pclk`` and ``tck``,
 where the figures are small against their periods.
 
 Port budgets
@@ -230,29 +259,29 @@ weaker driver or a larger load needs its own check.
      - 578 in
      - 0
      - 284
-     - +20.3 (``s_axis_tuser[6]``)
+     - +23.8 (``s_axis_tuser[6]``)
      - +6.3
    * - ``s_axis_tready``
      - ``clk``
      - 578 out
      - 0
      - 284
-     - +49.6
+     - +46.0
      - +112.2
    * - report outputs (``m_axis_tdata``, ``tlast``, ``tvalid``)
      - ``clk``
      - 400 out
      - 0
      - 462
-     - +213.5
+     - +209.9
      - +41.3
    * - ``m_axis_tready``
      - ``clk``
      - 400 in
      - 0
      - 462
-     - +93.3
-     - +19.3
+     - +96.9
+     - +19.4
    * - APB inputs
      - ``pclk``
      - 4,500 in
@@ -286,14 +315,14 @@ weaker driver or a larger load needs its own check.
      - 40% of the period (355.6, or 4,000 in ``shift``)
      - 0
      - 506 (5,973 in ``shift``)
-     - +171.0 (+5,637.7 in ``shift``)
+     - +174.5 (+5,641.2 in ``shift``)
      - +9.7
    * - ``scan_out`` (``scan_out[15]`` on ``pclk``)
      - ``clk``
      - 40% of the period, as ``scan_in``
      - 0
      - as ``scan_in``
-     - +181.0 (+5,647.7 in ``shift``)
+     - +177.5 (+5,644.1 in ``shift``)
      - +64.5
    * - ``scan_en``, ``test_mode``
      - ``clk``
@@ -318,7 +347,7 @@ weaker driver or a larger load needs its own check.
      - recovery +9,788.4
      -
 
-Source: ``constraints/*_ports.sdc``, with slack from sign-off ``pass5`` in
+Source: ``constraints/*_ports.sdc``, with slack from sign-off ``pass6`` in
 ``func`` (setup at the slow corner, hold at the worst of the three
 corners), and in ``shift`` where named. ``capture`` and ``bist`` give the
 same port figures as ``func``. The APB read data is combinational from
@@ -328,8 +357,8 @@ is why its setup slack is the smallest on ``pclk``. ``scan_en`` and
 ``test_mode`` are held by case analysis in each mode, so the tester sets
 them well ahead of the next clock edge.
 
-The sample stream meets its budget at every corner in sign-off ``pass5``,
-with 20.3 ps of setup slack at the slow corner and 6.3 ps of hold slack at
+The sample stream meets its budget at every corner in sign-off ``pass6``,
+with 23.8 ps of setup slack at the slow corner and 6.3 ps of hold slack at
 the fast corner, so the chip may take the whole 578 ps. Run ``route-4``
 had missed it by 38.5 ps on 66 registers (sign-off ``pass3``), and the
 539 ps asked for then no longer applies.
@@ -344,16 +373,19 @@ is:
 
 .. code-block:: text
 
-   driver clock arrival + clock-to-output + wire to the pin >= block's mean arrival (278 ps after the clk pin)
+   driver clock arrival + clock-to-output + wire to the pin >= block's mean arrival (257 ps after the edge at the clk pin)
 
 If the chip's tree clocks the driver at the block's mean, any real driver
 meets it. If the driver's clock is early by some amount against that mean,
 its shortest path to the pin must be at least that long at the fast
-corner, or the chip adds delay there. The block keeps 6.3 ps of hold
-margin at the sample stream's registers and 19.3 ps at ``m_axis_tready``
-beyond this (``pass5``), which the chip should not plan on. The sample
-stream's registers clock from 23.8 ps before to 10.0 ps after the mean of
-all registers at the fast corner (``make clock-groups`` on ``route-6``).
+corner, or the chip adds delay there. The 257 ps apply to a sharp edge at
+the pin. Sign-off's 278 ps also count the ``BUFx2`` in front of the pin,
+which the chip replaces with its own driver and times itself (see Clocks).
+The block keeps 6.3 ps of hold margin at the sample stream's registers and
+19.4 ps at ``m_axis_tready`` beyond this (``pass6``), which the chip
+should not plan on. The sample stream's registers clock from 23.8 ps
+before to 10.0 ps after the mean of all registers at the fast corner
+(``make clock-groups`` on ``route-7``).
 The block's own hold buffers cover that, so the chip need not.
 
 The outputs are held to the same rule from the other side: a block output
@@ -392,7 +424,7 @@ alone, so the three need no order: they may be asserted together at power
 up and released in any order, or pulsed one at a time in operation. The
 testbench runs each alone in mid-traffic and all three together
 (``reset_core``, ``reset_apb``, ``reset_tap``, ``reset_all``, 17 of 17
-items in sign-off ``pass5``). ``clk`` and ``pclk`` must run during their
+items in sign-off ``pass6``). ``clk`` and ``pclk`` must run during their
 resets, since the control flip-flops take them synchronously. After
 ``rst_n``, and while and after ``presetn``, ``s_axis_tready`` stays low
 until the configuration has crossed from APB, at most 6 ``pclk`` and 6
@@ -462,19 +494,19 @@ this grid.
    * - power at the workload, typical corner (0.7 V)
      - 104.3 mW (clock 26.8, registers 27.1, logic 26.3, SRAMs 24.0 as an
        estimate), of which leakage 1.4
-     - sign-off ``pass5``
+     - sign-off ``pass6``
    * - current at the workload
      - 149 mA, about 12.4 mA a bump of each rail
-     - ``pass5`` power over 0.7 V, 12 bumps of each rail
+     - ``pass6`` power over 0.7 V, 12 bumps of each rail
    * - static drop at the workload
      - VDD 1.83% (12.8 mV), VSS 1.58% (11.1 mV)
-     - sign-off ``pass5``
+     - sign-off ``pass6``
    * - the chip's budget
      - 3% per rail at 1.25 times the workload's power
      - the requirements
    * - the block's share at 1.25 times the workload
      - VDD 2.29% (76% of the budget), VSS 1.98% (66%)
-     - ``pass5`` drop times 1.25
+     - ``pass6`` drop times 1.25
    * - left for the chip above the pads
      - VDD 0.71% (5.0 mV), VSS 1.02% (7.1 mV)
      - the budget less the block's share
@@ -517,7 +549,7 @@ speed. It stops the sample stream at a snapshot boundary (``s_axis_tready``
 low), waits until the core is idle, runs March C- on the nine macros in
 about 3,300 ``clk`` cycles, and then reads out through BIST_STATUS. The
 final netlist passes on clean macro models and names each of the nine
-macros with a stuck bit (``make netlist-bist`` on ``route-6``, 10 of 10
+macros with a stuck bit (``make netlist-bist`` on ``route-7``, 10 of 10
 runs).
 
 .. list-table::
@@ -550,7 +582,7 @@ runs).
    * - mission mode
      - ``scan_en`` and ``test_mode`` low
 
-Source: ``make chain-balance`` and ``make netlist-scan`` on ``route-6``
+Source: ``make chain-balance`` and ``make netlist-scan`` on ``route-7``
 (shift through all 16 chains of the final netlist at their ScanDEF
 lengths). The scan flops have only an inverted output, so a chain of odd
 length inverts. The ScanDEF gives each chain's order.
@@ -570,28 +602,30 @@ own, so these figures are estimates:
    * - SRAM power, 24.0 mW of the 104.3 mW
      - 2.5 mW for each 64x256 and 3 mW for each 256x128, the
        specification's estimate
-     - sign-off ``pass5``
+     - sign-off ``pass6``
    * - static drop, 1.83% and 1.58%
      - the power above
-     - sign-off ``pass5``
+     - sign-off ``pass6``
    * - setup and hold on every path into and out of the nine macros, at
        the slow and fast corners
      - the typical view with a 10% derate each way
-     - sign-off ``pass5``
+     - sign-off ``pass6``
 
 What was not met or checked
 ---------------------------
 
-Not met in sign-off ``pass5``:
+Sign-off ``pass6`` meets setup and hold in every mode and corner. The
+worst setup slack is 6.7 ps at the slow corner, and the worst hold slack
+is 2.2 ps at the fast corner on
+``accumulator.g_lane[1].g_position[4].sum_q[62]``, which sign-off ``pass5``
+had missed by 12.1 ps. Its verdict is a fail all the same, on one item
+alone. The expected failures in ``signoff/pending`` still list the slack,
+and sign-off refuses an entry that nothing fails under. The design counts
+as signed off only after a run without that entry.
 
-- Hold of -12.1 ps at the fast corner on 3 accumulator registers inside
-  the block, in every mode (worst
-  ``accumulator.g_lane[1].g_position[4].sum_q[62]``). Setup is met, with
-  at least 6.7 ps of slack (slow corner).
+Not met in ``make clock-tree`` on ``route-7``:
 
-Not met in ``make clock-tree`` on ``route-6``:
-
-- Register skew of ``clk``, 110.2 ps at the slow corner and 101.9 ps at
+- Register skew of ``clk``, 110.4 ps at the slow corner and 102.1 ps at
   the fast one, against 100 ps (run ``route-4`` had 92.2 and 93.2 ps).
 
 Not checked:
