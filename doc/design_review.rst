@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had taken no
 part in it and read only the requirements and the plan. Each finding below
 came with a failing case, and the plan was changed for each. A second
 reading of the plan against the requirements added findings 11 to 13, and
-the reports of the layout runs ``route-4`` and ``route-5`` gave findings 14
-to 17, which changed the flow. The last column names the testbench run (``+test=NAME`` of the top-level bench)
+the reports of the layout runs ``route-4`` to ``route-7`` gave findings 14
+to 21, which changed the flow or the hand-off views. The last column names the testbench run (``+test=NAME`` of the top-level bench)
 or the flow run that shows the case.
 
 .. list-table::
@@ -189,3 +189,28 @@ or the flow run that shows the case.
      - medium
      - The ECO reads every slack from a path search.
      - run ``route-6`` (pass 2's log)
+   * - 20
+     - After the swaps of gates and registers, hold still missed by 4.2 ps
+       at the fast corner where every cell of the path was already RVT and
+       the capture clock came 98 ps after the launch.
+     - high
+     - The ECO's swap passes also swap clock cells on the paths that still
+       miss: the launching register's clock cells one step slower or the
+       capturing register's one step faster, each timed at three corners and
+       kept only if the hold misses shrink and setup keeps its floor.
+     - run ``route-7`` (pass 2's log, sign-off ``pass6``)
+   * - 21
+     - The Liberty models were built with the constraints as applied, so
+       the driving cell of ``clk`` sat in every arc and the 10 fF output
+       load was counted twice: at the fast corner setup at
+       ``s_axis_tvalid`` read 20.3 ps better and hold 20.4 ps worse than
+       flat timing with the chip's own driver, and outputs 12 ps late. The
+       model check held setup alone against a netlist with the same driver,
+       so it agreed.
+     - high
+     - A second session a mode and corner builds the model from the written
+       SDC without its ``set_driving_cell`` and ``set_load`` lines, and
+       ``make handoff-check`` holds setup, hold and an output delay against
+       the full netlist without drivers or load.
+     - ``make handoff-check`` and ``make handoff-selftest`` on run
+       ``route-7``

@@ -13,9 +13,8 @@ clock, power and test the block.
 The figures come from run ``route-7`` and its sign-off run ``pass6``
 unless a row names another source. Sign-off ``pass6`` meets setup and hold
 in every mode and corner, with at least 6.7 ps of setup slack (slow corner)
-and 2.2 ps of hold slack (fast corner). The design is still not signed off,
-since ``pass6`` failed on a leftover entry of the expected failures (see
-What was not met or checked). Each table names its run, so that a later
+and 2.2 ps of hold slack (fast corner), and sign-off ``pass7`` on the same
+database reads SIGNOFF PASS. Each table names its run, so that a later
 run replaces the figures one table at a time.
 
 Hand-off
@@ -618,10 +617,9 @@ Sign-off ``pass6`` meets setup and hold in every mode and corner. The
 worst setup slack is 6.7 ps at the slow corner, and the worst hold slack
 is 2.2 ps at the fast corner on
 ``accumulator.g_lane[1].g_position[4].sum_q[62]``, which sign-off ``pass5``
-had missed by 12.1 ps. Its verdict is a fail all the same, on one item
-alone. The expected failures in ``signoff/pending`` still list the slack,
-and sign-off refuses an entry that nothing fails under. The design counts
-as signed off only after a run without that entry.
+had missed by 12.1 ps. Its verdict was a fail on one item alone, an
+entry for the slack left in ``signoff/pending``; without it, sign-off
+``pass7`` on the same database reads SIGNOFF PASS with the same figures.
 
 Not met in ``make clock-tree`` on ``route-7``:
 

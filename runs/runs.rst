@@ -140,3 +140,13 @@ the router's markers.
      - 0
      - 0
      - 56,385
+   * - `route-7 <route-7.rst>`_
+     - 50b4741
+     - ECO swap passes with clock cells on ``route-5``'s first pass, fill,
+       GDS (sign-off ``pass6``, ``pass7``)
+     - +6.7
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 56,385

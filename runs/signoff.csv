@@ -8,10 +8,10 @@ beam_selector,core_area_um2,56384.9
 beam_selector,die_area_um2,58485.4
 beam_selector,excepted_endpoints,2541
 beam_selector,exceptions,24
-beam_selector,hold_slack_ns,-0.012079
+beam_selector,hold_slack_ns,0.002167
 beam_selector,max_delays_ns,10.8889
 beam_selector,period_ns,0.88889
-beam_selector,power_mw,104.262
+beam_selector,power_mw,104.285
 beam_selector,setup_slack_ns,0.00668
 beam_selector,synth_cells,106018
 beam_selector,timed_endpoints,169361

@@ -11,7 +11,7 @@ one flat block, `beam_selector`, in ASAP7 at 1.125 GHz.
 
 ![Cells of the routed block coloured by unit, the nine SRAMs outlined and named](runs/img/units.png)
 
-The routed block of run `route-6` with its cells coloured by unit
+The routed block of run `route-7` with its cells coloured by unit
 (`make units-picture`, `scripts/units_picture.py`): ingest along the west
 edge and the column module north-west, the row SRAMs in two columns with the
 snapshot store and crossbar between them, row lane 0 along the south, row
@@ -21,46 +21,52 @@ same run, drawn from its GDS, is `runs/img/routed.png`.
 
 ## Status
 
-The design is **not signed off**. Run `route-6` took the RTL of commit
-50b4741 with the flow scripts of b9a5043 (synthesis, placement, tree stage
-and routes as in `route-5`, whose inputs had not changed) through the ECO
-in passes, fill and GDS, and sign-off run `pass5` judged it: one open
-check, `slack`, with hold missed at the fast corner on 3 endpoints by up to
-12.1 ps, in every mode. Setup is met at every corner and mode; `pass4` had
-missed it by 29.6 ps. The verdict is SIGNOFF OPEN: 28 checks pass
-(lock, rebuilt, size, placement, structure, design, grid, bench, coverage, equiv, macros, lvs, gatesim, crossings, power, parasitics, electrical, corners, drc, mutants, ir, rtl, exceptions, clocks, constrained, sdc, routing and goals; `frozen`, `antenna`, `levels`, `faults` and `record` had nothing to judge). Of the project's own checks, `make clock-tree` fails on a
-register skew of 110.2 ps against 100 ps; the others pass. Both misses
-stand in `signoff/pending`, with their causes as far as they were read.
-The figures below come from `route-6` and `pass5` unless a row names
-another run. There is no release yet (see Release).
+The routed layout of run `route-7` is **signed off**: sign-off run `pass7`
+reads SIGNOFF PASS, with 29 checks passing (lock, rebuilt, size, placement,
+structure, design, grid, bench, coverage, equiv, macros, lvs, gatesim,
+crossings, power, parasitics, electrical, corners, drc, mutants, ir, rtl,
+slack, exceptions, clocks, constrained, sdc, routing and goals; `frozen`,
+`antenna`, `levels`, `faults` and `record` had nothing to judge). Setup and
+hold are met in every mode at every corner: setup +6.7 ps at the slow
+corner, hold +2.2 ps at the fast one. `route-7` took the RTL of commit
+50b4741 and the flow scripts of 64b5bbe: synthesis, placement, the tree
+stage, both routes and the ECO's first pass are `route-5`'s, and the ECO's
+later passes, which now also swap clock cells on the last hold misses, ran
+by hand with the committed scripts (`runs/route-7.rst`); its hand-off
+views were written by the scripts of c9bccad. It was not built
+by one `make signoff` from a clean checkout, so there is no release yet
+(see Release). Of the project's own checks, `make clock-tree` fails on a
+register skew of 110.4 ps against the specification's 100 ps, which stands
+in `signoff/pending`; the others pass. The figures below come from
+`route-7` and `pass7` unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,759 cycles | `pass5` (bench on RTL) |
-| testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs pass in the coverage and mutant checks | `pass5` |
-| coverage, lines / branches | 90% / 90% | 99.3% / 96.4% | `pass5` |
-| mutants, all / control | 85% / 70% | 29 of 30 (96.7%) / 17 of 20 (85.0%); 95 and 100 proved equivalent (`make formal-mutants`) | `pass4` (`pass5`: the mutants check passes) |
-| setup, routed, every mode and corner | not negative | met, worst +6.7 ps (slow corner), as the ECO's last pass read it (`pass4`: -29.6 ps on 2 endpoints) | `pass5` |
-| hold, routed, every mode and corner | not negative | **-12.1 ps** on 3 endpoints at the fast corner, in every mode (a late clock-gate branch, `runs/route-6.rst`); met at the slow and typical corners | `pass5` |
-| slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `pass5` |
-| port registers off the mean arrival | at most 44.4 ps | sample port registers -39.3 to +10.0 ps at the slow corner, -23.8 to +10.0 ps at the fast one | `make clock-groups` on `route-5` (the same tree) |
-| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 549.4 ps / **110.2 ps** (miss); SRAM clocks 33.2 to 75.2 ps and read registers 26.6 to 79.1 ps ahead | `make clock-tree` on `route-6` |
-| clock tree, fast corner | at most 600 ps / 100 ps | 356.4 ps / **101.9 ps** (miss) | `make clock-tree` on `route-6` |
-| hold buffers | a few percent of the cells | 10,294 of 117,136 cells (8.8%), of which 229 on scan inputs; `route-4` had 21,995 (17.1%), 11,066 on scan inputs | `make hold-buffers` on `route-5` |
-| static IR drop at the workload | at most 2.4% per rail | 1.83% VDD (12.8 mV), 1.58% VSS (11.1 mV) | `pass5` |
-| power at the workload, typical corner | (reported) | 104.26 mW (the SRAM part is an estimate, from typical-only models) | `pass5` |
-| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass (`drc`, `lvs`, `gatesim` 24 of 24, `equiv`) | `pass5` |
-| detailed-route violations | 0 | 0 (flow route and the ECO's route; the ECO's swaps change no wire) | `route-5`, `route-6` |
+| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,759 cycles | `pass7` (bench on RTL) |
+| testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs pass in the coverage and mutant checks | `pass7` |
+| coverage, lines / branches | 90% / 90% | 99.3% / 96.4% | `pass7` |
+| mutants, all / control | 85% / 70% | 29 of 30 (96.7%) / 17 of 20 (85.0%); 95 and 100 proved equivalent (`make formal-mutants`) | `pass4` (`pass7`: the mutants check passes) |
+| setup, routed, every mode and corner | not negative | met, worst +6.7 ps (slow corner), +130.7 ps (fast), +94.1 ps (typical); `shift` +579.3 ps | `pass7` |
+| hold, routed, every mode and corner | not negative | met, worst +2.2 ps (fast corner), +13.5 ps (slow), +11.4 ps (typical), in every mode (`pass5` on `route-6`: -12.1 ps) | `pass7` |
+| slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `pass7` |
+| port registers off the mean arrival | at most 44.4 ps | sample port registers -39.3 to +10.0 ps at the slow corner, -23.8 to +10.0 ps at the fast one | `make clock-groups` on `route-7` |
+| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 549.6 ps / **110.4 ps** (miss); SRAM clocks 33.2 to 75.2 ps and read registers 26.6 to 79.0 ps ahead | `make clock-tree` on `route-7` |
+| clock tree, fast corner | at most 600 ps / 100 ps | 356.6 ps / **102.1 ps** (miss) | `make clock-tree` on `route-7` |
+| hold buffers | a few percent of the cells | 10,294 of 117,136 cells (8.8%), of which 229 on scan inputs; `route-4` had 21,995 (17.1%), 11,066 on scan inputs | `make hold-buffers` on `route-7` |
+| static IR drop at the workload | at most 2.4% per rail | 1.83% VDD (12.8 mV), 1.58% VSS (11.1 mV) | `pass7` |
+| power at the workload, typical corner | (reported) | 104.29 mW (the SRAM part is an estimate, from typical-only models) | `pass7` |
+| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass (`drc`, `lvs`, `gatesim` 24 of 24, `equiv`) | `pass7` |
+| detailed-route violations | 0 | 0 (flow route and the ECO's route; the ECO's swaps change no wire) | `route-5`, `route-7` |
 | global-route overflow | 0 | 0 | `route-5` |
 | placed timing, slow corner, ideal clocks, every mode | WNS no worse than -44 ps | +1.3 ps (`func`, `capture`, `bist`), +570.8 ps (`shift`), TNS 0; hold +12.0 ps | `make mode-timing` on `route-4`'s `3_place.odb`, which `route-5` reused |
-| scan chains | 16, within 2% | 16 of 1,251 or 1,252 flops (0.08%), 1 lockup latch, in clock-tree order | `make chain-balance` on `route-6` |
-| scan shift through every chain, final netlist | pass | pass, 16 chains, every flop at its place in the chain-order file | `make netlist-scan` on `route-6` |
-| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs, from the TAP map | `make netlist-bist` on `route-6` |
-| no control output unknown after reset | pass | pass | `make netlist-xprop` on `route-6` |
-| SLVT share | at most 25% | 14.34% of 117,127 cells | `make slvt-share` on `route-6` |
-| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,027 synthesized, 117,127 placed and routed | `route-6` |
-| starting utilization | 53% | 52.79% (53.17% with taps), 55.75% routed (56.14% with taps) | `make utilization` on `route-6` |
-| die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `route-6` |
+| scan chains | 16, within 2% | 16 of 1,251 or 1,252 flops (0.08%), 1 lockup latch, in clock-tree order | `make chain-balance` on `route-7` |
+| scan shift through every chain, final netlist | pass | pass, 16 chains, every flop at its place in the chain-order file | `make netlist-scan` on `route-7` |
+| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs, from the TAP map | `make netlist-bist` on `route-7` |
+| no control output unknown after reset | pass | pass | `make netlist-xprop` on `route-7` |
+| SLVT share | at most 25% | 14.35% of 117,127 cells | `make slvt-share` on `route-7` |
+| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 117,127 placed and routed | `pass7` |
+| starting utilization | 53% | 52.79% (53.17% with taps), 55.75% routed (56.14% with taps) | `make utilization` on `route-7` |
+| die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `pass7` |
 | landing checks | about 20 minutes | 1,400 s, 7 of 7 steps pass, from a clean clone of b9a5043, while sign-off ran beside it (1,255 s alone, from 3c911f1) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
@@ -71,9 +77,13 @@ estimate of 50,000, but the symbol then takes 32,892 cycles against the
 
 Release 1.0 waits for one `make signoff` from a clean checkout, which
 rebuilds synthesis to GDS, the ECO included, and writes the hand-off views
-before sign-off reads them. That run takes about five hours here and has not
-been made. The hand-off views in `views/` and the test-program files are
-those of `route-5`, which is not signed off.
+before sign-off reads them. That run takes about five and a half hours
+here and has not been made. A clean clone of 0f0544c rebuilt synthesis,
+placement, the tree stage and global route byte for byte as the database
+that `route-7` continues (`runs/route-7.rst`); its detailed route and the
+ECO's first pass have not been rebuilt from a clean checkout. The hand-off
+views in `views/` and the test-program files are `route-7`'s, and that
+layout is signed off by `pass7`.
 
 ## RTL freeze
 
@@ -101,46 +111,44 @@ clock buffers, read-register lead, twin leaves for the sample port, chains
 in tree order, SLVT hold buffers on the port paths), global and detailed
 routing, the ECO on extracted parasitics in passes (extraction in a
 session of its own, constraints read after the parasitics as sign-off reads
-them, a full repair and route, then threshold-voltage swaps that need no
-route, each pass timed at three corners), fill and GDS; the power grid; the
-hand-off views with their read-back checks and the test-program files
-(`make handoff`, `views/`, `test/`); the project's own checks, each seen to
-fail on its bad input (`make netlist-selftest`, `layout-selftest`,
-`handoff-selftest`, `formal-selftest`). The sample port's window, which
-failed sign-off on 66 endpoints in `route-4` and on one in `route-5`, is
-met in `route-6`. The ECO's reading of the routed layout now equals
-sign-off's on the worst paths (-29.6, -15.7 and -0.9 ps before its swaps,
-as `pass4` read them; -12.1 ps of hold after them, as `pass5` reads it).
+them, a full repair and route, then threshold-voltage swaps of gates,
+registers and, last, clock cells, which need no route, each pass timed at
+three corners), fill and GDS; the power grid; the hand-off views with their
+read-back checks (models built without the port drives and loads) and the
+test-program files (`make handoff`, `views/`, `test/`); the project's own
+checks, each seen to fail on its bad input (`make netlist-selftest`,
+`layout-selftest`, `handoff-selftest`, `formal-selftest`). Setup and hold
+are met in every mode and corner (`pass7`); the sample port's window,
+which failed sign-off on 66 endpoints in `route-4`, is met since
+`route-6`. The ECO's reading of the routed layout equals sign-off's on
+the worst paths (+6.7 ps of setup, +2.2 ps of hold).
 
 Open, in `signoff/pending` with its figures:
 
-- `slack`: hold -12.1 ps at the fast corner on 3 endpoints, in every mode;
-  setup is met. The worst capture register's clock gate is fed over a
-  68 fF net from `delaybuf_9_clk` (51 ps of wire, 155 ps of slew), so its
-  clock comes 98 ps after the launch. The ECO's swaps never looked at the
-  launching register, since they looked instances up by a name that drops
-  the escapes of bracketed names; with that fixed (commit 47829f4), a
-  trial on this run's database took the miss to -4.2 ps with setup
-  unchanged, not signed off. A buffer at the gate is a change of the tree
-  and a route, not made yet (`runs/route-6.rst`);
-- `clock-tree` (own check): register skew 110.2 ps at the slow corner and
-  101.9 ps at the fast one, over the 100 ps budget; `route-4` read 92.2 and
+- `clock-tree` (own check): register skew 110.4 ps at the slow corner and
+  102.1 ps at the fast one, over the 100 ps budget; `route-4` read 92.2 and
   93.2 ps. The gated branches come 15.8 ps (slow) and 10.8 ps (fast) after
-  the mean (`make clock-groups`, `runs/route-5.rst`), and the one read
-  closely is fed over a long net (above); why the tree stage leaves such
-  nets was not read.
+  the mean (`make clock-groups`), one of them fed over a long net
+  (`delaybuf_9_clk` to a clock gate of the accumulator: 68 fF, 51 ps of
+  wire, 155 ps of slew), and the register tree and the gate tree part at
+  the `clk` port, where 4.2 ps of hold went to the spread of the port's
+  driver. A root buffer behind the port, tried at the tree stage, made the
+  tree longer (register mean 626.0 against 539.8 ps, over the 600 ps
+  limit) and is not in the flow (`runs/route-7.rst`).
 
 Open and not a sign-off item:
 
-- the instance count, 106,027 synthesized and 117,127 placed and routed
+- the clean-checkout `make signoff` and release 1.0 (see Release);
+- the instance count, 106,018 synthesized and 117,127 placed and routed
   against the estimate of about 50,000 (`LANES = 1` gives 88,356 cells but
   32,892 cycles a symbol);
 - hold buffers: 10,294, 8.8% of the cells, against the aim of a few
-  percent. Most now sit on functional short paths from registers into
-  logic (5,569), which the ECO adds to where the routed clock differs from
-  the tree stage's estimate (3,154 in the ECO), and 1,533 on the sample
-  port's paths, which its window needs (`runs/route-5.rst`; `route-6`
-  adds none, its later passes only swap);
+  percent. Most sit on functional short paths from registers into logic
+  (5,569), which the ECO adds to where the routed clock differs from the
+  tree stage's estimate (3,154 in the ECO), and 1,533 on the ports' paths
+  (1,444 into logic, 89 into scan inputs), which the sample port's window
+  needs (`make hold-buffers` on `route-7`;
+  `runs/route-5.rst`);
 - mutants 10 and 96 survive with no better test and no proof: 10 changes
   `bist_fail` only in the flush cycles, which no port shows while the core
   clock runs, and the proof of 96 found no invariant in 20 minutes (the
@@ -148,19 +156,17 @@ Open and not a sign-off item:
 - the four reset runs added for the requirements' reset tests run in the
   coverage and mutant checks but not in `bench`, which takes the 12 runs of
   the design's run list;
-- the Liberty models leave out sign-off's 5% derates (`views/README.rst`);
-- the integration notes give `route-6`'s and `pass5`'s figures, but for
-  the pin table, which was read back from `route-4`'s DEF (the pins have
-  not moved since);
-- the figures come from a run that reused `route-4`'s synthesis and
-  placement, whose tree and global route were built in a work folder and
-  copied in, and whose ECO took over `route-5`'s first pass and ran its
-  later passes by hand with the committed scripts, not from one
-  `make signoff` on a clean checkout;
+- the Liberty models leave out sign-off's 5% derates, and an output's
+  delay in them grows with load without the block's wire to the pin
+  (`views/README.rst`);
+- `route-7` reused `route-4`'s synthesis and placement and `route-5`'s
+  tree, routes and first ECO pass, and ran the ECO's later passes by hand
+  with the committed scripts;
 - the ECO's later passes never run a full repair: a second route of the
   whole design would move the paths again, and the incremental route of
   the repaired nets alone stopped with DRT-1231 in its third pass
-  (`runs/route-6.rst`). What the swaps cannot mend stays a miss.
+  (`runs/route-6.rst`). The last hold margin is thin (+2.2 ps against the
+  ECO's guard of 4 ps).
 
 ## Layout of the repository
 
@@ -188,7 +194,8 @@ and ABC, Verilator, Icarus Verilog, KLayout with its Python module and
 Python 3 with NumPy. A routed run needs about 45 GB of memory in detailed
 routing and in the ECO's route, and about four hours from synthesis to GDS
 at 8 threads (run `route-4`; run `route-5` took 3 h 0 min from the tree
-stage; each later ECO pass of `route-6` took about 10 minutes).
+stage; a clean clone reached global route in 44 minutes, and the later ECO
+passes of `route-7` took 30 minutes together).
 
 ## Use
 
