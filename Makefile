@@ -36,13 +36,18 @@ early: $(FLOW_RESULTS)/3_place.odb
 # them with the committed ones and the netlist simulations read the chain order. Then
 # the command and the project's own checks run, each to its end, and the target fails if
 # any of them fails.
+# The own checks run beside the command, which takes about an hour at 8 cores.
 OWN_CHECKS = netlist-scan netlist-xprop netlist-bist chain-balance slvt-share utilization clock-tree
+HANDOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $(FLOW_RESULTS)/6_final.odb
 	status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) & command=$$!; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	wait $$command || status=1; \
 	exit $$status
 
 # Landing checks, in order; .ci/run runs each and counts them

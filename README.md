@@ -67,7 +67,7 @@ in `signoff/pending`; the others pass. The figures below come from
 | instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 117,127 placed and routed | `pass7` |
 | starting utilization | 53% | 52.79% (53.17% with taps), 55.75% routed (56.14% with taps) | `make utilization` on `route-7` |
 | die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `pass7` |
-| landing checks | about 20 minutes | 1,400 s, 7 of 7 steps pass, from a clean clone of b9a5043, while sign-off ran beside it (1,255 s alone, from 3c911f1) | `.ci/run` |
+| landing checks | about 20 minutes | 1,601 s, 7 of 7 steps pass, from a clean clone of a95e67e, with a sign-off run beside it for most of that time (1,255 s alone, from 3c911f1) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
@@ -204,7 +204,7 @@ passes of `route-7` took 30 minutes together).
 | `bash .ci/run` | the landing checks (the test command): model self-check, vectors equal to the generator's, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run --early` on the placed database and `make layout-selftest`, in two lanes of four threads (1,255 s from a clean clone of 3c911f1) |
 | `make function` | `signoff run signoff/beam_selector.toml --only lock,design,bench,coverage,mutants` |
 | `make synth` ... `make final` | flow stages (`place`, `cts`, `grt`, `route`, `final`), each restarted only when its inputs' content changes; `route` ends with the ECO's passes |
-| `make signoff` | the layout to GDS, the hand-off views, then `signoff run` and the own checks |
+| `make signoff [SIGNOFF_ARGS=--record]` | the layout to GDS, the hand-off views (4 jobs), then `signoff run` with the own checks beside it; fails if any of them fails |
 | `make handoff` | GDS, LEF abstract, Liberty models (func, shift, capture at three corners), netlists, SPEF and SDC into `build/handoff/`, and the test-program files into `build/handoff/test/` |
 | `make handoff-check`, `handoff-selftest` | each view read back; the checks on their bad inputs |
 | `make handoff-commit` | copies the built LEF and Liberty into `views/` |
