@@ -14,8 +14,14 @@ The stages before the route
 A clean clone of commit 0f0544c, built with ``make grt`` in a folder of its
 own (44 minutes), gave the netlist and the databases of synthesis,
 floorplan, placement, the tree stage and global route, and the route
-guides, byte for byte as the build that this run continues. The detailed
-route and the ECO were not rebuilt from the clone.
+guides, byte for byte as the build that this run continues. In a second clone,
+of commit c9bccad, given that global route and ``route-5``'s detailed
+route, the ECO's first pass ran as ``flow/flow.mk`` runs it, up to the
+repaired database (extraction and repair, 9 minutes, 4 threads; not its
+route): 6,321 nets to route again, as in ``route-5``, and the repaired
+database's cells, placement and connectivity equal, line for line,
+those of the repair that ``route-5``'s route took. The detailed route and
+the ECO's route of the whole design were not rebuilt.
 
 The hold that was left
 ----------------------
@@ -227,8 +233,8 @@ What is next
 ------------
 
 The clean-checkout ``make signoff`` that rebuilds synthesis to GDS with
-these scripts has not been run: the stages up to global route are shown to
-repeat byte for byte, the detailed route and the ECO's first pass are
-``route-5``'s. The register skew over the budget and the hold buffers over
+these scripts has not been run: the stages up to global route repeat byte
+for byte, and the ECO's first repair repeats in cells, placement and
+connectivity; the two routes of the whole design are ``route-5``'s. The register skew over the budget and the hold buffers over
 the aim of a few percent need the tree stage: a root buffer behind the
 ``clk`` port, and buffers at the clock gates that long nets feed.

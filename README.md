@@ -80,8 +80,10 @@ rebuilds synthesis to GDS, the ECO included, and writes the hand-off views
 before sign-off reads them. That run takes about five and a half hours
 here and has not been made. A clean clone of 0f0544c rebuilt synthesis,
 placement, the tree stage and global route byte for byte as the database
-that `route-7` continues (`runs/route-7.rst`); its detailed route and the
-ECO's first pass have not been rebuilt from a clean checkout. The hand-off
+that `route-7` continues, and the ECO's first repair, run again from
+`route-5`'s detailed route, gave the same cells, placement and
+connectivity (`runs/route-7.rst`); the detailed route and the ECO's route
+have not been rebuilt from a clean checkout. The hand-off
 views in `views/` and the test-program files are `route-7`'s, and that
 layout is signed off by `pass7`.
 
