@@ -67,7 +67,7 @@ in `signoff/pending`; the others pass. The figures below come from
 | instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 117,127 placed and routed | `pass7` |
 | starting utilization | 53% | 52.79% (53.17% with taps), 55.75% routed (56.14% with taps) | `make utilization` on `route-7` |
 | die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `pass7` |
-| landing checks | about 20 minutes | 1,601 s, 7 of 7 steps pass, from a clean clone of a95e67e, with a sign-off run beside it for most of that time (1,255 s alone, from 3c911f1) | `.ci/run` |
+| landing checks | about 20 minutes | 1,439 s, 7 of 7 steps pass, from a clean clone of a18f960, with an ECO session beside it for part of that time (1,255 s alone, from 3c911f1) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
