@@ -214,3 +214,16 @@ or the flow run that shows the case.
        the full netlist without drivers or load.
      - ``make handoff-check`` and ``make handoff-selftest`` on run
        ``route-7``
+   * - 22
+     - BIST_STATUS can read done with pass and fail clear during a run. A
+       run bit that rises as a run ends, before TCK has seen that run's
+       done, starts a second run after the TAP has cleared its pending
+       start, and with TCK stopped across that run the first capture uses
+       the old synchronized done. Mutant 10, a fail bit set in the flush,
+       showed there and nowhere else.
+     - low
+     - The interface specification says how to avoid it (raise the run bit
+       only after done has been read, and poll until pass or fail). The
+       bench run ``bist_restart`` drives the sequence and catches mutant
+       10. The RTL is unchanged, since a change needs a full rebuild.
+     - the free-clock proof of mutant 10 and run ``bist-restart``

@@ -328,6 +328,13 @@ A BIST_STATUS capture within two TCK cycles after ``rst_n`` asserts can read
 the status while the core clears it, so a mix of the old status and zeros.
 Read the status again after a core reset.
 
+The same holds for a run bit that rises while a run is ending, before TCK has
+seen that run's done. The core can then start a second run after the TAP has
+already taken the start as seen, and a capture in the first two TCK cycles
+after that start reads done with pass and fail clear (0x001). This needs TCK
+stopped or far slower than ``clk`` across the second run. Raise the run bit
+only after BIST_STATUS has shown done, and poll until done with pass or fail.
+
 Resets
 ------
 

@@ -760,10 +760,20 @@ Verification
 
 The self-checking testbench ``beam_selector_tb`` drives the cases that the
 reference model writes and compares every report beat with the model's. Its
-runs are the twelve of ``design.json`` and the four under ``[[extra_bench]]``
-in ``signoff/beam_selector.toml``. Sign-off's bench check runs the twelve,
-and its coverage and mutant checks run all sixteen, each of which must pass
-with no mutant in. At a release only the twelve count.
+runs are the twelve of ``design.json`` and the five under ``[[extra_bench]]``
+in ``signoff/beam_selector.toml``: the four reset runs below and
+``bist_restart``. Sign-off's bench check runs the twelve, and its coverage
+and mutant checks run all seventeen, each of which must pass with no mutant
+in. At a release only the twelve count.
+
+``bist_restart`` stops both clocks at chosen points. The TAP enters Update-DR
+for a new run bit while a BIST run is still busy, and ``tck`` stops there.
+``clk`` stops as soon as the run has ended, the run bit then rises, and the
+TAP sees the first run's done before the core starts the second run. A
+BIST_STATUS capture in the second run's flush must show no fail, since no
+macro is faulty, and the second run must then pass. The capture reads done
+with pass and fail clear (0x001), which the interface specification
+describes.
 
 Reset tests
 ~~~~~~~~~~~
@@ -843,15 +853,21 @@ specification (16 ``clk`` cycles, 4 ``pclk`` cycles and 10 ns).
 Mutants that no test reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four mutants of the sign-off draw survive every run. Three of them change no
-output, and ``make formal-mutants`` proves this for two. Each proof builds the
-mutant from the RTL, keeps the units named below, cuts every other unit at its
-pins (its outputs are free inputs shared by both designs, its inputs are
-compared in every cycle), leaves the SRAM contents free, holds ``scan_en``
-and ``test_mode`` low as in mission mode, and lets ABC's PDR show from a
-start of zeros that no input sequence, resets included, makes the two
-designs differ. ``make formal-selftest`` runs the same proof on
-mutant 16, which the bench catches, and must find the difference.
+Three mutants of the sign-off draw survive every run, and ``make
+formal-mutants`` proves for two of them that they change no output. A
+fourth, mutant 10, survived the runs until ``bist_restart`` was added. Each
+proof builds the mutant from the RTL, keeps the units named below, cuts every
+other unit at its pins (its outputs are free inputs shared by both designs,
+its inputs are compared in every cycle), leaves the SRAM contents free, holds
+``scan_en`` and ``test_mode`` low as in mission mode, and lets ABC's PDR show
+from a start of zeros that no input sequence, resets included, makes the two
+designs differ. Where the units kept run on ``clk`` alone, one step of the
+proof is one ``clk`` cycle. Where they also run on ``tck`` (the TAP and the
+BIST controller), every clock and asynchronous reset is a free input, so any
+ratio and phase of the clocks is covered, stopped clocks included. ``make
+formal-selftest`` runs the proof on mutant 16 (``clk`` alone), on mutant 10
+and on a change of the TAP's Capture-DR exit (free clocks), which the bench
+catches, and each must find the difference.
 
 .. list-table::
    :header-rows: 1
@@ -882,12 +898,8 @@ mutant 16, which the bench catches, and must find the difference.
        cycles.
    * - 10
      - ``bist_fail`` high in the flush cycles at the end of BIST
-     - neither caught nor proved. BIST_STATUS shows the fail bit only while
-       the synchronized ``done`` is high and no start is pending, and
-       ``done`` is low from the start of a run to the end of its flush. With
-       the core clock running, ``done`` has fallen in ``tck`` some 3,000
-       cycles before the flush. Only a core clock stopped while the TAP
-       selects BIST_STATUS would let a capture fall in the flush, and there
-       the design itself reads done during a run, so no test from the
-       specifications can tell the two apart. A proof with free clocks
-       would find that sequence.
+     - caught by ``bist_restart``. With the core clock running, the TAP's
+       synchronized done has fallen long before any flush, and the status
+       shows no fail bit then. The proof with free clocks (``make
+       formal-selftest``, the March counters left free) found the sequence
+       that the run now drives.

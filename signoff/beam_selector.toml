@@ -62,7 +62,8 @@ built = "build/handoff/lef/*.lef"
 committed = "views/*.lib"
 built = "build/handoff/lib/*.lib"
 
-# Reset runs of the top bench beyond the twelve that design.json holds
+# Runs of the top bench beyond the twelve that design.json holds: the reset runs, and a
+# BIST restart with both clocks stopped
 [[extra_bench]]
 top = "beam_selector_tb"
 files = ["tb/bench_faults.sv", "tb/beam_selector_tb.sv"]
@@ -71,4 +72,5 @@ plusargs = [
   "+test=reset_start +seed=5 +verilator+rand+reset+2",
   "+test=reset_config_crossing",
   "+test=reset_bist_crossing",
+  "+test=bist_restart",
 ]

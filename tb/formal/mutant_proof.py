@@ -16,10 +16,12 @@ MODELS = ROOT / "tb/formal/formal_models.sv"
 # RTL file. Where the module has several instances, only the named instance's
 # module is taken from the changed source. The proof keeps the named units and
 # cuts every other one at its pins, so their outputs are free inputs shared by
-# both designs and their inputs are compared in every cycle. Every unit kept
-# runs on clk alone, so each clock gate becomes an enable and one step of the
-# proof is one clk cycle. Mutant 16 is caught by the bench and serves as the
-# case that the proof must fail.
+# both designs and their inputs are compared in every cycle. Where every unit
+# kept runs on clk alone, each clock gate becomes an enable and one step of the
+# proof is one clk cycle; where they run on several clocks ("clocks": "free"),
+# the clocks are free inputs. Mutant 16 is caught by the bench and serves as
+# the case that the clk proof must fail, the tap-capture change as the case
+# that the free-clock proof must fail.
 MUTANTS = {
     "95": {
         "what": "averager.cand_first inverted in 'cand_valid && cand_first', in the logic of topk.band_depth_m1_q",
@@ -56,6 +58,38 @@ MUTANTS = {
         "keep": ["averager", "bist"],
         "cut": ["averager.g_update", "averager.g_sram[1]", "averager.g_sram[2]"],
     },
+    "10": {
+        "what": "bist.bist_fail stuck at 1 in 'flush_count <= flush_count + 3'd1;', in the logic of bist.bist_fail",
+        "file": "rtl/mbist_controller.sv",
+        "old": "            flush_count <= flush_count + 3'd1;\n",
+        "new": "            flush_count <= flush_count + 3'd1;\n"
+               "            bist_fail <= 1'b1;\n",
+        "instance": "mbist_controller$beam_selector.bist",
+        "keep": ["tap", "bist"],
+        "cut": [],
+        # The proof with the March counters free finds a difference: a run bit
+        # that rises as a run ends, before the TAP has seen its done, starts a
+        # second run that the TAP reads as done. The bench run bist_restart
+        # drives that sequence on the design.
+        "clocks": "free",
+        # The March counters only decide when a run leaves MARCH. As free
+        # inputs shared by both designs they let a run leave it after any
+        # number of cycles, which covers every length the design can take.
+        "free": ["bist.address", "bist.element", "bist.write_phase", "bist.average_group"],
+    },
+    # Not a sign-off mutant: the TAP leaves Capture-DR for Exit1-DR whatever
+    # TMS is, so no data register is ever shifted out. TDO shows it within a
+    # dozen tck cycles; the free-clock proof must find that.
+    "tap-capture": {
+        "what": "tap.state_next in Capture-DR is Exit1-DR whatever tms is (a change made for the proof's self-test)",
+        "file": "rtl/tap_controller.sv",
+        "old": "      CAPTURE_DR: state_next = tap_state_t'(tap_tms ? EXIT1_DR : SHIFT_DR);\n",
+        "new": "      CAPTURE_DR: state_next = EXIT1_DR;\n",
+        "instance": "tap_controller$beam_selector.tap",
+        "keep": ["tap", "bist"],
+        "cut": [],
+        "clocks": "free",
+    },
     "16": {
         "what": "the value after 'if (!rst_n) begin' stuck at 0, in the logic of averager.g_sram[1].memory.check_compare_q",
         "file": "rtl/average_sram.sv",
@@ -88,6 +122,7 @@ def cut_script(mutant, top):
         lines.append(f"setattr -mod -set keep_hierarchy 1 *$beam_selector.{pattern(path)}*")
     lines += [
         "flatten",
+        *(f"expose -input w:{pattern(name)}" for name in mutant.get("free", [])),
         "memory -nomap",
         "memory_map",
         "expose -evert beam_selector/c:* beam_selector/t:$* %d",
@@ -101,6 +136,26 @@ def cut_script(mutant, top):
         f"rename beam_selector {top}",
     ]
     return lines
+
+
+def clock_script(mutant):
+    if mutant.get("clocks") == "free":
+        # Units on more than one clock (the TAP on tck, falling edges and
+        # trst_n included, the BIST controller on clk): every clock and
+        # asynchronous reset becomes a free input, and one step of the proof
+        # is any mix of edges, so every ratio and phase of the clocks is
+        # covered, stopped clocks included.
+        return ["clk2fflogic"]
+    return [
+        "formalff -declockgate",
+        "formalff -clk2ff",
+        # Each step is a rising clk edge now; the clock gates' latches still
+        # read the clock as data, which is low before the edge
+        "cd miter",
+        "delete -port w:in_clk",
+        "connect -set in_clk 1'b0",
+        "cd ..",
+    ]
 
 
 def write_miter(mutant, folder):
@@ -139,14 +194,7 @@ def write_miter(mutant, folder):
         "miter -equiv -flatten -make_assert gold gate miter",
         "hierarchy -top miter",
         "flatten",
-        "formalff -declockgate",
-        "formalff -clk2ff",
-        # Each step is a rising clk edge now; the clock gates' latches still
-        # read the clock as data, which is low before the edge
-        "cd miter",
-        "delete -port w:in_clk",
-        "connect -set in_clk 1'b0",
-        "cd ..",
+        *clock_script(mutant),
         "techmap",
         "opt -fast",
         "setundef -zero -init",

@@ -43,9 +43,9 @@ in `signoff/pending`; the others pass. The figures below come from
 | target | specification | measured | run |
 |---|---|---|---|
 | 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,759 cycles | `pass7` (bench on RTL) |
-| testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs pass in the coverage and mutant checks | `pass7` |
+| testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs and `bist_restart` pass in the coverage and mutant checks | `pass7`, `bist-restart` |
 | coverage, lines / branches | 90% / 90% | 99.3% / 96.4% | `pass7` |
-| mutants, all / control | 85% / 70% | 29 of 30 (96.7%) / 17 of 20 (85.0%); 95 and 100 proved equivalent (`make formal-mutants`) | `pass4` (`pass7`: the mutants check passes) |
+| mutants, all / control | 85% / 70% | 30 of 30 / 17 of 20 (85.0%) with every run; 29 of 30 (96.7%) by the twelve runs alone, which bind at a release; 95 and 100 proved equivalent (`make formal-mutants`), 96 survives | `bist-restart` (`pass7`: 29 of 30, the check passes) |
 | setup, routed, every mode and corner | not negative | met, worst +6.7 ps (slow corner), +130.7 ps (fast), +94.1 ps (typical); `shift` +579.3 ps | `pass7` |
 | hold, routed, every mode and corner | not negative | met, worst +2.2 ps (fast corner), +13.5 ps (slow), +11.4 ps (typical), in every mode (`pass5` on `route-6`: -12.1 ps) | `pass7` |
 | slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `pass7` |
@@ -106,7 +106,8 @@ setup on it by 71.0 ps (see `runs/route-4.rst`); sign-off pass3 of
 Closed: the specification, interface specification, integration notes and
 review table; the reference model and its vectors; the RTL and its
 testbench, with a run for each reset test of the requirements; coverage and
-mutants, with equivalence proofs of two of the four survivors; constraints
+mutants, with a run that catches mutant 10 and equivalence proofs of two of
+the three survivors; constraints
 for the four modes and the flow's own set; the flow from synthesis through
 placement, scan stitching, the clock tree (gate balance, buffer moves, SRAM
 clock buffers, read-register lead, twin leaves for the sample port, chains
@@ -151,13 +152,16 @@ Open and not a sign-off item:
   (1,444 into logic, 89 into scan inputs), which the sample port's window
   needs (`make hold-buffers` on `route-7`;
   `runs/route-5.rst`);
-- mutants 10 and 96 survive with no better test and no proof: 10 changes
-  `bist_fail` only in the flush cycles, which no port shows while the core
-  clock runs, and the proof of 96 found no invariant in 20 minutes (the
-  design specification, Verification);
-- the four reset runs added for the requirements' reset tests run in the
-  coverage and mutant checks but not in `bench`, which takes the 12 runs of
-  the design's run list;
+- mutant 96 survives with no better test and no proof: the proof found no
+  invariant in 20 minutes (the design specification, Verification);
+- BIST_STATUS can read done with pass and fail clear (0x001) during a run:
+  when the run bit rises as a run ends, before TCK has seen that run's
+  done, and TCK then stops across the next run (`bist_restart`, which the
+  free-clock proof of mutant 10 led to). The interface specification says
+  how to avoid it; the RTL is unchanged, since a fix needs a full rebuild;
+- the four reset runs added for the requirements' reset tests and
+  `bist_restart` run in the coverage and mutant checks but not in `bench`,
+  which takes the 12 runs of the design's run list;
 - the Liberty models leave out sign-off's 5% derates, and an output's
   delay in them grows with load without the block's wire to the pin
   (`views/README.rst`);
@@ -213,7 +217,7 @@ passes of `route-7` took 30 minutes together).
 | `make netlist-scan`, `netlist-xprop`, `netlist-bist` | scan shift (from the chain-order file), four-state reset and BIST (from the TAP map) simulations of the final netlist |
 | `make chain-balance`, `slvt-share`, `utilization`, `clock-tree` | own layout targets on the final database |
 | `make netlist-selftest`, `layout-selftest` | each own check on its bad input |
-| `make formal-mutants`, `formal-selftest` | equivalence proofs of mutants 95 and 100; the same proof finding caught mutant 16 |
+| `make formal-mutants`, `formal-selftest` | equivalence proofs of mutants 95 and 100; the same proof must find mutant 16 (on `clk`), and mutant 10 and a TAP change with free clocks |
 | `make port-clock [CHECK_ODB=... CHECK_SPEF=...]` | clock arrival and timing at the sample port's input registers, fast and slow corners (a report) |
 | `make hold-buffers [HOLD_ODB=...]` | hold buffers by the cell that starts each chain and the pin it feeds (a report) |
 | `make clock-groups` | clock latency by group of registers at each corner on the routed layout (a report) |
