@@ -229,6 +229,14 @@ the tree stage's timing repair and is not in the flow. A root buffer needs
 the tree builder's balance of the two trees to be planned with it (for
 example by building the trees from the buffer's output net by name).
 
+This comparison does not hold. The trial's tree stage ran at 4 threads
+(``FLOW_CORES=4``) and the flow's at 8, and the tree builder's result
+depends on the thread count. The flow's own tree stage without a root
+buffer, run later at 4 threads on the same placement (run ``cts-3``), gave
+an ungated mean of 640.7 ps and the same spread of 591.3 to 691.5 ps as the
+trial. The root buffer's effect is therefore unknown until the trial is run
+at 8 threads.
+
 What is next
 ------------
 

@@ -150,3 +150,12 @@ the router's markers.
      - 0
      - 0
      - 56,385
+   * - `cts-3 <cts-3.rst>`_
+     - 50b4741
+     - tree stage with buffers at the lifted clock gates (4 and 8 threads)
+     - +0.1 (after the tree)
+     -
+     -
+     -
+     -
+     - 56,385

@@ -1,21 +1,33 @@
 # Clock arrival by group of registers at each corner: ungated, gated, SRAM read registers,
 # SRAM clock pins and the sample port's input registers
 
-# Usage, from the top Makefile: make clock-groups [LAYOUT_ODB=path] [CLOCK_SPEF=path].
+# Usage, from the top Makefile: make clock-groups [LAYOUT_ODB=path] [GROUPS_SPEF=path].
 # The latency of each register is midway between its early and late arrival, as the
-# port budgets count it. This is a report for reading: it judges nothing.
+# port budgets count it. This is a report for reading: it judges nothing. With
+# GROUPS_SPEF= (empty) the wires are estimated from the placement with the tree stage's
+# clock wire model, so that a tree can be read before routing.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LAYOUT_DB)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(CLOCK_SPEF)
+set spef_file $::env(CLOCK_SPEF)
+if {$spef_file eq ""} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
 }
+proc groups_parasitics {} {
+  if {$::spef_file eq ""} {
+    estimate_parasitics -placement
+    return
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::spef_file
+  }
+}
+groups_parasitics
 set ::clock_tree_built 1
 source $::env(BEAM_SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(CLOCK_SPEF)
-}
+groups_parasitics
 set block [ord::get_db_block]
 sta::worst_slack_cmd max
 

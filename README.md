@@ -135,9 +135,12 @@ Open, in `signoff/pending` with its figures:
   (`delaybuf_9_clk` to a clock gate of the accumulator: 68 fF, 51 ps of
   wire, 155 ps of slew), and the register tree and the gate tree part at
   the `clk` port, where 4.2 ps of hold went to the spread of the port's
-  driver. A root buffer behind the port, tried at the tree stage, made the
-  tree longer (register mean 626.0 against 539.8 ps, over the 600 ps
-  limit) and is not in the flow (`runs/route-7.rst`).
+  driver. Two changes were tried at the tree stage and are not in the
+  flow: a buffer beside each lifted gate (`runs/cts-3.rst`) made the gated
+  branches 2.6 ps later by the tree stage's estimate, with 29% fewer hold
+  buffers there, and was not routed; a root buffer behind the port
+  (`runs/route-7.rst`) ran at 4 threads, where the tree builder builds
+  another tree, so its comparison with the flow is void.
 
 Open and not a sign-off item:
 
