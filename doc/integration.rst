@@ -14,7 +14,12 @@ The figures come from run ``route-7`` and its sign-off run ``pass6``
 unless a row names another source. Sign-off ``pass6`` meets setup and hold
 in every mode and corner, with at least 6.7 ps of setup slack (slow corner)
 and 2.2 ps of hold slack (fast corner), and sign-off ``pass7`` on the same
-database reads SIGNOFF PASS. Each table names its run, so that a later
+database reads SIGNOFF PASS. Release 1.0 (run ``release-1``, one ``make
+signoff`` from a clean checkout of commit 7bbce04) rebuilt this layout: its
+netlist and DEF equal ``route-7``'s byte for byte, and its sign-off reads
+SIGNOFF PASS with the same figures. The register skew of ``make
+clock-tree`` is still over its budget (see the end of this note), so the
+block is not signed off in full. Each table names its run, so that a later
 run replaces the figures one table at a time.
 
 Hand-off

@@ -159,3 +159,14 @@ the router's markers.
      -
      -
      - 56,385
+   * - `release-1 <release-1.rst>`_
+     - 50b4741
+     - one ``make signoff`` from a clean checkout of 7bbce04: synthesis to
+       GDS, the ECO's four passes, views, sign-off; the layout of
+       ``route-7``
+     - +6.7
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 56,385

@@ -21,53 +21,58 @@ same run, drawn from its GDS, is `runs/img/routed.png`.
 
 ## Status
 
-The routed layout of run `route-7` is **signed off**: sign-off run `pass7`
-reads SIGNOFF PASS, with 29 checks passing (lock, rebuilt, size, placement,
-structure, design, grid, bench, coverage, equiv, macros, lvs, gatesim,
-crossings, power, parasitics, electrical, corners, drc, mutants, ir, rtl,
-slack, exceptions, clocks, constrained, sdc, routing and goals; `frozen`,
-`antenna`, `levels`, `faults` and `record` had nothing to judge). Setup and
-hold are met in every mode at every corner: setup +6.7 ps at the slow
-corner, hold +2.2 ps at the fast one. `route-7` took the RTL of commit
-50b4741 and the flow scripts of 64b5bbe: synthesis, placement, the tree
-stage, both routes and the ECO's first pass are `route-5`'s, and the ECO's
-later passes, which now also swap clock cells on the last hold misses, ran
-by hand with the committed scripts (`runs/route-7.rst`); its hand-off
-views were written by the scripts of c9bccad. It was not built
-by one `make signoff` from a clean checkout, so there is no release yet
-(see Release). Of the project's own checks, `make clock-tree` fails on a
-register skew of 110.4 ps against the specification's 100 ps, which stands
-in `signoff/pending`; the others pass. The figures below come from
-`route-7` and `pass7` unless a row names another run.
+Release 1.0 is commit 7bbce04. One `make signoff SIGNOFF_ARGS=--record` on
+a clean clone of it (run `release-1`, `runs/release-1.rst`) rebuilt
+synthesis to GDS, the ECO's four passes included, in 4 h 53 min, wrote
+the hand-off views and ran sign-off with the project's own checks beside
+it. The sign-off command reads SIGNOFF PASS, with 29 checks passing (lock,
+rebuilt, size, placement, structure, design, grid, bench, coverage, equiv,
+macros, lvs, gatesim, crossings, power, parasitics, electrical, corners,
+drc, mutants, ir, rtl, slack, exceptions, clocks, constrained, sdc,
+routing and goals; `frozen`, `antenna`, `levels`, `faults` and `record`
+had nothing to judge). Setup and hold are met in every mode at every
+corner: setup +6.7 ps at the slow corner, hold +2.2 ps at the fast one.
+Of the project's own checks, `make clock-tree` fails on a register skew of
+110.4 ps against the specification's 100 ps; the others pass. That miss
+stands in `signoff/pending`, so the design is **not signed off**: the
+requirements sign a design off when the command passes and the project's
+scripts pass too.
+
+The layout is the one of run `route-7`, which had been put together from
+earlier runs' stages: the Verilog netlist and the DEF are equal byte for
+byte, and the GDS differs only in the time stamps of its headers. Figures
+that `make signoff` does not produce therefore come from `route-7`, and
+the rows say so. The figures below come from `release-1` unless a row
+names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,759 cycles | `pass7` (bench on RTL) |
-| testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs and `bist_restart` pass in the coverage and mutant checks | `pass7`, `bist-restart` |
-| coverage, lines / branches | 90% / 90% | 99.3% / 96.4% | `pass7` |
-| mutants, all / control | 85% / 70% | 30 of 30 / 17 of 20 (85.0%) with every run; 29 of 30 (96.7%) by the twelve runs alone, which bind at a release; 95 and 100 proved equivalent (`make formal-mutants`), 96 survives | `bist-restart` (`pass7`: 29 of 30, the check passes) |
-| setup, routed, every mode and corner | not negative | met, worst +6.7 ps (slow corner), +130.7 ps (fast), +94.1 ps (typical); `shift` +579.3 ps | `pass7` |
-| hold, routed, every mode and corner | not negative | met, worst +2.2 ps (fast corner), +13.5 ps (slow), +11.4 ps (typical), in every mode (`pass5` on `route-6`: -12.1 ps) | `pass7` |
-| slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `pass7` |
+| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,759 cycles | `release-1` (bench on RTL) |
+| testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs and `bist_restart` pass in the coverage and mutant checks | `release-1`, `bist-restart` |
+| coverage, lines / branches | 90% / 90% | 99.3% / 96.4% | `release-1` |
+| mutants, all / control | 85% / 70% | 30 of 30 / 17 of 20 (85.0%) with every run; 29 of 30 (96.7%) by the twelve runs alone, which bind at a release; 95 and 100 proved equivalent (`make formal-mutants`), 96 survives | `bist-restart` (`release-1`: 29 of 30, the check passes) |
+| setup, routed, every mode and corner | not negative | met, worst +6.7 ps (slow corner), +130.7 ps (fast), +94.1 ps (typical); `shift` +579.3 ps | `release-1` |
+| hold, routed, every mode and corner | not negative | met, worst +2.2 ps (fast corner), +13.5 ps (slow), +11.4 ps (typical), in every mode (`pass5` on `route-6`: -12.1 ps) | `release-1` |
+| slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `release-1` |
 | port registers off the mean arrival | at most 44.4 ps | sample port registers -39.3 to +10.0 ps at the slow corner, -23.8 to +10.0 ps at the fast one | `make clock-groups` on `route-7` |
-| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 549.6 ps / **110.4 ps** (miss); SRAM clocks 33.2 to 75.2 ps and read registers 26.6 to 79.0 ps ahead | `make clock-tree` on `route-7` |
-| clock tree, fast corner | at most 600 ps / 100 ps | 356.6 ps / **102.1 ps** (miss) | `make clock-tree` on `route-7` |
+| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 549.6 ps / **110.4 ps** (miss); SRAM clocks 33.2 to 75.2 ps and read registers 26.6 to 79.0 ps ahead | `make clock-tree` in `release-1` |
+| clock tree, fast corner | at most 600 ps / 100 ps | 356.6 ps / **102.1 ps** (miss) | `make clock-tree` in `release-1` |
 | hold buffers | a few percent of the cells | 10,294 of 117,136 cells (8.8%), of which 229 on scan inputs; `route-4` had 21,995 (17.1%), 11,066 on scan inputs | `make hold-buffers` on `route-7` |
-| static IR drop at the workload | at most 2.4% per rail | 1.83% VDD (12.8 mV), 1.58% VSS (11.1 mV) | `pass7` |
-| power at the workload, typical corner | (reported) | 104.29 mW (the SRAM part is an estimate, from typical-only models) | `pass7` |
-| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass (`drc`, `lvs`, `gatesim` 24 of 24, `equiv`) | `pass7` |
-| detailed-route violations | 0 | 0 (flow route and the ECO's route; the ECO's swaps change no wire) | `route-5`, `route-7` |
-| global-route overflow | 0 | 0 | `route-5` |
+| static IR drop at the workload | at most 2.4% per rail | 1.83% VDD (12.8 mV), 1.58% VSS (11.1 mV) | `release-1` |
+| power at the workload, typical corner | (reported) | 104.29 mW (the SRAM part is an estimate, from typical-only models) | `release-1` |
+| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass (`drc`, `lvs`, `gatesim` 24 of 24, `equiv`) | `release-1` |
+| detailed-route violations | 0 | 0 (flow route and the ECO's route; the ECO's swaps change no wire) | `release-1` (as `route-5` and `route-7`) |
+| global-route overflow | 0 | 0 | `release-1` (as `route-5`) |
 | placed timing, slow corner, ideal clocks, every mode | WNS no worse than -44 ps | +1.3 ps (`func`, `capture`, `bist`), +570.8 ps (`shift`), TNS 0; hold +12.0 ps | `make mode-timing` on `route-4`'s `3_place.odb`, which `route-5` reused |
-| scan chains | 16, within 2% | 16 of 1,251 or 1,252 flops (0.08%), 1 lockup latch, in clock-tree order | `make chain-balance` on `route-7` |
-| scan shift through every chain, final netlist | pass | pass, 16 chains, every flop at its place in the chain-order file | `make netlist-scan` on `route-7` |
-| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs, from the TAP map | `make netlist-bist` on `route-7` |
-| no control output unknown after reset | pass | pass | `make netlist-xprop` on `route-7` |
-| SLVT share | at most 25% | 14.35% of 117,127 cells | `make slvt-share` on `route-7` |
-| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 117,127 placed and routed | `pass7` |
-| starting utilization | 53% | 52.79% (53.17% with taps), 55.75% routed (56.14% with taps) | `make utilization` on `route-7` |
-| die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `pass7` |
-| landing checks | about 20 minutes | 1,439 s, 7 of 7 steps pass, from a clean clone of a18f960, with an ECO session beside it for part of that time (1,255 s alone, from 3c911f1) | `.ci/run` |
+| scan chains | 16, within 2% | 16 of 1,251 or 1,252 flops (0.08%), 1 lockup latch, in clock-tree order | `make chain-balance` in `release-1` |
+| scan shift through every chain, final netlist | pass | pass, 16 chains, every flop at its place in the chain-order file | `make netlist-scan` in `release-1` |
+| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs, from the TAP map | `make netlist-bist` in `release-1` |
+| no control output unknown after reset | pass | pass | `make netlist-xprop` in `release-1` |
+| SLVT share | at most 25% | 14.35% of 117,127 cells | `make slvt-share` in `release-1` |
+| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 117,127 placed and routed | `release-1` |
+| starting utilization | 53% | 52.79% (53.17% with taps), 55.75% routed (56.14% with taps) | `make utilization` in `release-1` |
+| die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `release-1` |
+| landing checks | about 20 minutes | 1,451 s, 7 of 7 steps pass, from a clean clone of e2a48fe, with `release-1`'s ECO and views beside it (1,255 s alone, from 3c911f1) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
@@ -75,17 +80,18 @@ estimate of 50,000, but the symbol then takes 32,892 cycles against the
 
 ## Release
 
-Release 1.0 waits for one `make signoff` from a clean checkout, which
-rebuilds synthesis to GDS, the ECO included, and writes the hand-off views
-before sign-off reads them. That run takes about five and a half hours
-here and has not been made. A clean clone of 0f0544c rebuilt synthesis,
-placement, the tree stage and global route byte for byte as the database
-that `route-7` continues, and the ECO's first repair, run again from
-`route-5`'s detailed route, gave the same cells, placement and
-connectivity (`runs/route-7.rst`); the detailed route and the ECO's route
-have not been rebuilt from a clean checkout. The hand-off
-views in `views/` and the test-program files are `route-7`'s, and that
-layout is signed off by `pass7`.
+Release 1.0 is commit 7bbce04. One `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of it gave this README's figures (run `release-1`), and
+its `--record` wrote `runs/signoff.csv`. It is not signed off in full: the
+sign-off command reads SIGNOFF PASS, and the project's `make clock-tree`
+misses the register skew (see Status and `signoff/pending`). The hand-off
+views that the run wrote equal the committed ones in `views/` byte for
+byte (the LEF abstract and the nine Liberty models), and the sign-off's
+`rebuilt` check compared them. The test-program files come from the same
+run: `test/tap_map.json` is committed, and `make handoff-test` writes the
+chain order from the final database. The commits after 7bbce04 add a
+testbench run, a report mode and records, and change neither the RTL, the
+constraints nor the flow.
 
 ## RTL freeze
 
@@ -120,8 +126,10 @@ three corners), fill and GDS; the power grid; the hand-off views with their
 read-back checks (models built without the port drives and loads) and the
 test-program files (`make handoff`, `views/`, `test/`); the project's own
 checks, each seen to fail on its bad input (`make netlist-selftest`,
-`layout-selftest`, `handoff-selftest`, `formal-selftest`). Setup and hold
-are met in every mode and corner (`pass7`); the sample port's window,
+`layout-selftest`, `handoff-selftest`, `formal-selftest`); one `make
+signoff` from a clean checkout that rebuilds all of it (`release-1`), and
+release 1.0. Setup and hold are met in every mode and corner
+(`release-1`); the sample port's window,
 which failed sign-off on 66 endpoints in `route-4`, is met since
 `route-6`. The ECO's reading of the routed layout equals sign-off's on
 the worst paths (+6.7 ps of setup, +2.2 ps of hold).
@@ -140,11 +148,11 @@ Open, in `signoff/pending` with its figures:
   branches 2.6 ps later by the tree stage's estimate, with 29% fewer hold
   buffers there, and was not routed; a root buffer behind the port
   (`runs/route-7.rst`) ran at 4 threads, where the tree builder builds
-  another tree, so its comparison with the flow is void.
+  another tree, so its comparison with the flow is void. While this row
+  stands, the design is not signed off.
 
 Open and not a sign-off item:
 
-- the clean-checkout `make signoff` and release 1.0 (see Release);
 - the instance count, 106,018 synthesized and 117,127 placed and routed
   against the estimate of about 50,000 (`LANES = 1` gives 88,356 cells but
   32,892 cycles a symbol);
@@ -168,14 +176,17 @@ Open and not a sign-off item:
 - the Liberty models leave out sign-off's 5% derates, and an output's
   delay in them grows with load without the block's wire to the pin
   (`views/README.rst`);
-- `route-7` reused `route-4`'s synthesis and placement and `route-5`'s
-  tree, routes and first ECO pass, and ran the ECO's later passes by hand
-  with the committed scripts;
 - the ECO's later passes never run a full repair: a second route of the
   whole design would move the paths again, and the incremental route of
   the repaired nets alone stopped with DRT-1231 in its third pass
-  (`runs/route-6.rst`). The last hold margin is thin (+2.2 ps against the
-  ECO's guard of 4 ps).
+  (`runs/route-6.rst`). The ECO's first pass therefore still routes the
+  whole design again (1 h 51 min in `release-1`). The last hold margin is
+  thin (+2.2 ps against the ECO's guard of 4 ps);
+- the tree builder's result depends on the thread count, so the flow's
+  `FLOW_CORES` of 8 must not change (`runs/cts-3.rst`);
+- the landing checks take 1,451 s against an aim of about 20 minutes: the
+  flow through placement takes about 1,200 s of it at 4 threads, and
+  `signoff run --early` about 250 s after it.
 
 ## Layout of the repository
 
@@ -201,10 +212,9 @@ The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`
 and ABC, Verilator, Icarus Verilog, KLayout with its Python module and
 Python 3 with NumPy. A routed run needs about 45 GB of memory in detailed
-routing and in the ECO's route, and about four hours from synthesis to GDS
-at 8 threads (run `route-4`; run `route-5` took 3 h 0 min from the tree
-stage; a clean clone reached global route in 44 minutes, and the later ECO
-passes of `route-7` took 30 minutes together).
+routing and in the ECO's route. At 8 threads, `make signoff` from a clean
+checkout took 6 h 4 min: 4 h 53 min to GDS, 13 min for the views and
+58 min for sign-off with the own checks beside it (run `release-1`).
 
 ## Use
 
@@ -223,7 +233,7 @@ passes of `route-7` took 30 minutes together).
 | `make formal-mutants`, `formal-selftest` | equivalence proofs of mutants 95 and 100; the same proof must find mutant 16 (on `clk`), and mutant 10 and a TAP change with free clocks |
 | `make port-clock [CHECK_ODB=... CHECK_SPEF=...]` | clock arrival and timing at the sample port's input registers, fast and slow corners (a report) |
 | `make hold-buffers [HOLD_ODB=...]` | hold buffers by the cell that starts each chain and the pin it feeds (a report) |
-| `make clock-groups` | clock latency by group of registers at each corner on the routed layout (a report) |
+| `make clock-groups [LAYOUT_ODB=... GROUPS_SPEF=...]` | clock latency by group of registers at each corner on the routed layout, or with `GROUPS_SPEF=` on a tree stage's database from the placement (a report) |
 | `make units-picture [ODB=...]` | the picture above |
 | `make check-floorplan`, `make early` | floorplan and scan targets, and `signoff run --early`, on the placed database |
 | `make cases` | rewrites `tests/cases/` from the model |
