@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had taken no
 part in it and read only the requirements and the plan. Each finding below
 came with a failing case, and the plan was changed for each. A second
 reading of the plan against the requirements added findings 11 to 13, and
-the reports of the layout runs ``route-4`` to ``route-7`` gave findings 14
-to 21, which changed the flow or the hand-off views. The last column names the testbench run (``+test=NAME`` of the top-level bench)
+the reports of the layout runs ``route-4`` to ``route-8`` gave findings 14
+to 21 and 23, which changed the flow or the hand-off views. The last column names the testbench run (``+test=NAME`` of the top-level bench)
 or the flow run that shows the case.
 
 .. list-table::
@@ -227,3 +227,18 @@ or the flow run that shows the case.
        bench run ``bist_restart`` drives the sequence and catches mutant
        10. The RTL is unchanged, since a change needs a full rebuild.
      - the free-clock proof of mutant 10 and run ``bist-restart``
+   * - 23
+     - The routed tree of run ``route-7`` read a register skew of 110.4 ps
+       (slow corner) and 102.1 ps (fast) against 100 ps. Its late end, the
+       accumulator's sixteen gated branches, carries the band-sum paths'
+       setup (+6.7 ps); its early end, the ingest's three gated branches
+       and the sample port's valid and last registers, came 25 to 45 ps
+       before the other registers once routed, with 63 ps or more of
+       launch slack.
+     - medium
+     - The ECO's first pass gives each branch whose earliest register lies
+       more than 94 ps below the latest a delay buffer ahead of its gate or
+       its early registers, while its latest register and its launches
+       have room (``flow/eco_skew.tcl``): four buffers, and the skew reads
+       85.7 and 87.0 ps.
+     - ``make clock-tree`` on run ``route-8``

@@ -11,16 +11,16 @@ interface specification. This note gives what the chip needs to place,
 clock, power and test the block.
 
 The figures come from run ``route-7`` and its sign-off run ``pass6``
-unless a row names another source. Sign-off ``pass6`` meets setup and hold
-in every mode and corner, with at least 6.7 ps of setup slack (slow corner)
-and 2.2 ps of hold slack (fast corner), and sign-off ``pass7`` on the same
-database reads SIGNOFF PASS. Release 1.0 (run ``release-1``, one ``make
-signoff`` from a clean checkout of commit 7bbce04) rebuilt this layout: its
-netlist and DEF equal ``route-7``'s byte for byte, and its sign-off reads
-SIGNOFF PASS with the same figures. The register skew of ``make
-clock-tree`` is still over its budget (see the end of this note), so the
-block is not signed off in full. Each table names its run, so that a later
-run replaces the figures one table at a time.
+unless a table names another source. Release 1.0 (run ``release-1``, one
+``make signoff`` from a clean checkout of commit 7bbce04) rebuilt that
+layout byte for byte. Run ``route-8`` then ran the ECO again with delay
+buffers on the early clock branches: sign-off ``pass8`` reads SIGNOFF
+PASS with at least 4.9 ps of setup slack (slow corner) and 1.4 ps of hold
+slack (fast corner), and every own check passes, ``make clock-tree``
+included, so ``route-8`` is signed off. The hand-off views in ``views/``
+are ``route-8``'s. Each table names its run, so that a later run replaces
+the figures one table at a time; the tables that still name ``route-7``
+or ``pass6`` have not been read again on ``route-8``.
 
 Hand-off
 --------
@@ -148,27 +148,27 @@ which are the same in every mode.
    * - ``clk``
      - 888.9 ps (10 ns in ``shift``)
      - 19,995 and 9 macros
-     - 412.3 / 485.8 / 549.6
-     - 241.1 / 299.8 / 356.6
-     - 110.4 / 102.1
+     - 412.1 / 486.7 / 543.4
+     - 241.2 / 300.4 / 355.1
+     - 85.7 / 87.0
    * - ``pclk``
      - 10 ns
      - 58
-     - 93.3 / 94.2 / 95.1
-     - 53.6 / 54.6 / 55.6
-     - 1.8 / 2.0
+     - 93.2 / 94.1 / 95.0
+     - 53.5 / 54.6 / 55.5
+     - 1.8 / 2.1
    * - ``tck``
      - 40 ns
      - 61
-     - 106.0 / 110.1 / 123.3
-     - 57.6 / 61.8 / 69.9
+     - 106.1 / 110.1 / 123.4
+     - 57.6 / 61.8 / 70.0
      - 17.3 / 12.3
 
-Source: ``make clock-tree`` on the final database of run ``route-7``, with
+Source: ``make clock-tree`` on the final database of run ``route-8``, with
 its own extraction. Its figures are late arrivals, with the 5% derate of
-the constraints. The SRAM clocks are 33.2 to 75.2 ps ahead of the mean
-at the slow corner and 38.8 to 62.8 ps at the fast corner, and the SRAM
-read registers 26.6 to 79.0 ps and 19.1 to 58.8 ps, on purpose (design
+the constraints. The SRAM clocks are 34.9 to 76.1 ps ahead of the mean
+at the slow corner and 40.0 to 63.4 ps at the fast corner, and the SRAM
+read registers 27.6 to 80.4 ps and 19.6 to 60.1 ps, on purpose (design
 specification, Clock tree). They are left out of the skew.
 
 The port budgets count from the mean arrival as sign-off measures it,
@@ -386,10 +386,11 @@ corner, or the chip adds delay there. The 257 ps apply to a sharp edge at
 the pin. Sign-off's 278 ps also count the ``BUFx2`` in front of the pin,
 which the chip replaces with its own driver and times itself (see Clocks).
 The block keeps 6.3 ps of hold margin at the sample stream's registers and
-19.4 ps at ``m_axis_tready`` beyond this (``pass6``), which the chip
-should not plan on. The sample stream's registers clock from 23.8 ps
-before to 10.0 ps after the mean of all registers at the fast corner
-(``make clock-groups`` on ``route-7``).
+19.4 ps at ``m_axis_tready`` beyond this (``pass6``; ``pass8`` on
+``route-8`` reads 1.4 ps at ``s_axis_tuser[6]``), which the chip should not
+plan on. The sample stream's registers clock from 9.5 ps before to 9.7 ps
+after the mean of all registers at the fast corner (``make clock-groups``
+on ``route-8``; ``route-7``: 23.8 ps before to 10.0 ps after).
 The block's own hold buffers cover that, so the chip need not.
 
 The outputs are held to the same rule from the other side: a block output
@@ -618,18 +619,13 @@ own, so these figures are estimates:
 What was not met or checked
 ---------------------------
 
-Sign-off ``pass6`` meets setup and hold in every mode and corner. The
-worst setup slack is 6.7 ps at the slow corner, and the worst hold slack
-is 2.2 ps at the fast corner on
-``accumulator.g_lane[1].g_position[4].sum_q[62]``, which sign-off ``pass5``
-had missed by 12.1 ps. Its verdict was a fail on one item alone, an
-entry for the slack left in ``signoff/pending``; without it, sign-off
-``pass7`` on the same database reads SIGNOFF PASS with the same figures.
-
-Not met in ``make clock-tree`` on ``route-7``:
-
-- Register skew of ``clk``, 110.4 ps at the slow corner and 102.1 ps at
-  the fast one, against 100 ps (run ``route-4`` had 92.2 and 93.2 ps).
+Sign-off ``pass8`` on run ``route-8`` meets setup and hold in every mode
+and corner. The worst setup slack is 4.9 ps at the slow corner and the
+worst hold slack 1.4 ps at the fast corner, both at the sample port's
+register ``ingest.pin_user_q[6]`` from ``s_axis_tuser[6]``, and it reads
+SIGNOFF PASS. ``make clock-tree`` on ``route-8`` reads a register skew of
+85.7 ps (slow) and 87.0 ps (fast) against 100 ps, where ``route-7`` had
+110.4 and 102.1 ps.
 
 Not checked:
 

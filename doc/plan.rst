@@ -724,6 +724,19 @@ Each lead is reported beside the skew, and a read register that ends up
 later than every other register fails the check. ``make clock-tree`` measures both on the
 routed layout with extracted parasitics.
 
+The tree stage balances on estimated wires, and the routed tree of run
+``route-7`` came out with 110.4 ps of register skew: the accumulator's
+gated branches last, carrying the setup of the band sums into them, and
+the ingest's gated branches and the sample port's valid and last registers
+first. The ECO's first pass therefore reads the routed tree at both
+corners before its repair, and gives each clock branch (a clock gate's, or
+an ungated leaf's early registers) whose earliest register lies more than
+94 ps below the latest register a ``BUFx4`` delay buffer, as long as the
+branch's latest register stays below the top by the buffer's delay and
+its launches keep the delay plus 10 ps of setup slack. The late end is
+left where it is. Run ``route-8`` delayed the ingest's three gates and one
+leaf of the sample port so, and read 85.7 ps (slow) and 87.0 ps (fast).
+
 ``pclk`` and ``tck`` have small trees of their own. Their registers talk to
 ``clk`` only through synchronizers and held data.
 

@@ -93,6 +93,10 @@ export ECO_GUARD_PS = 4
 export ECO_SETUP_MARGIN_PS = 0
 export ECO_HOLD_MARGIN_PS = 8
 export ECO_SWAP_MARGIN_PS = 6
+# Register skew aimed at by the first pass's delay buffers on early clock branches
+# (flow/eco_skew.tcl), under the design specification's 100 ps: the ECO route and the
+# new nets' wires move the arrivals by a few ps after the estimate.
+export ECO_SKEW_TARGET_PS = 94
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Final report

@@ -147,6 +147,16 @@ if {$eco_status eq "swapped"} {
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
 
+  # Register skew: the early clock branches get delay buffers (flow/eco_skew.tcl),
+  # before the port buffers and the repair, which then time the new tree.
+  source [file join [file dirname [info script]] eco_skew.tcl]
+  set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set skew_buffers [eco_skew::repair $block $::env(ECO_SKEW_TARGET_PS) $skew_master \
+    [dict create slow 25.0 fast 15.0] 4]
+  utl::report "ECO: $skew_buffers clock buffers for the register skew"
+  lassign [eco_slack] setup hold
+  utl::report [format "ECO: slack after the skew buffers, setup %.1f ps, hold %.1f ps" $setup $hold]
+
   # Sample port hold, left 15 ps short of the margin at the tree stage
   source [file join [file dirname [info script]] port_hold.tcl]
   set added [port_hold_insert $block 10.0 eco_port_hold]

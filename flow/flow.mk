@@ -36,7 +36,7 @@ place_inputs =
 cts_inputs = flow/pre_cts.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/port_hold.tcl flow/post_cts.tcl
 grt_inputs = flow/post_grt.tcl
 route_inputs =
-eco_inputs = flow/eco_extract.tcl flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/port_hold.tcl
+eco_inputs = flow/eco_extract.tcl flow/eco.tcl flow/eco_skew.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/port_hold.tcl
 final_inputs = flow/final_rc.tcl
 
 $(FLOW_STAMPS)/%.digest: FORCE

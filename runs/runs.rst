@@ -170,3 +170,14 @@ the router's markers.
      - 0
      - 0
      - 56,385
+   * - `route-8 <route-8.rst>`_
+     - 50b4741
+     - ECO with delay buffers on the early clock branches, from
+       ``route-5``'s detailed route; fill, GDS (sign-off ``pass8``);
+       register skew 85.7 ps
+     - +4.9
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 56,385

@@ -11,7 +11,7 @@ one flat block, `beam_selector`, in ASAP7 at 1.125 GHz.
 
 ![Cells of the routed block coloured by unit, the nine SRAMs outlined and named](runs/img/units.png)
 
-The routed block of run `route-7` with its cells coloured by unit
+The routed block of run `route-8` with its cells coloured by unit
 (`make units-picture`, `scripts/units_picture.py`): ingest along the west
 edge and the column module north-west, the row SRAMs in two columns with the
 snapshot store and crossbar between them, row lane 0 along the south, row
@@ -21,57 +21,64 @@ same run, drawn from its GDS, is `runs/img/routed.png`.
 
 ## Status
 
-Release 1.0 is commit 7bbce04. One `make signoff SIGNOFF_ARGS=--record` on
-a clean clone of it (run `release-1`, `runs/release-1.rst`) rebuilt
-synthesis to GDS, the ECO's four passes included, in 4 h 53 min, wrote
-the hand-off views and ran sign-off with the project's own checks beside
-it. The sign-off command reads SIGNOFF PASS, with 29 checks passing (lock,
-rebuilt, size, placement, structure, design, grid, bench, coverage, equiv,
-macros, lvs, gatesim, crossings, power, parasitics, electrical, corners,
-drc, mutants, ir, rtl, slack, exceptions, clocks, constrained, sdc,
-routing and goals; `frozen`, `antenna`, `levels`, `faults` and `record`
-had nothing to judge). Setup and hold are met in every mode at every
-corner: setup +6.7 ps at the slow corner, hold +2.2 ps at the fast one.
-Of the project's own checks, `make clock-tree` fails on a register skew of
-110.4 ps against the specification's 100 ps; the others pass. That miss
-stands in `signoff/pending`, so the design is **not signed off**: the
-requirements sign a design off when the command passes and the project's
-scripts pass too.
+Run `route-8` (`runs/route-8.rst`) is signed off: `make signoff
+SIGNOFF_ARGS=--record` reads **SIGNOFF PASS** from the sign-off command,
+with 29 checks passing (lock, rebuilt, size, placement, structure, design,
+grid, bench, coverage, equiv, macros, lvs, gatesim, crossings, power,
+parasitics, electrical, corners, drc, mutants, ir, rtl, slack, exceptions,
+clocks, constrained, sdc, routing and goals; `frozen`, `antenna`, `levels`,
+`faults` and `record` had nothing to judge), and every one of the
+project's own checks passes beside it, `make clock-tree` included (register
+skew 85.7 ps at the slow corner and 87.0 ps at the fast one, against 100
+ps). `signoff/pending` is empty. Setup and hold are met in every mode at
+every corner: setup +4.9 ps at the slow corner, hold +1.4 ps at the fast
+one.
 
-The layout is the one of run `route-7`, which had been put together from
-earlier runs' stages: the Verilog netlist and the DEF are equal byte for
-byte, and the GDS differs only in the time stamps of its headers. Figures
-that `make signoff` does not produce therefore come from `route-7`, and
-the rows say so. The figures below come from `release-1` unless a row
-names another run.
+`route-8` ran the flow of this commit from the ECO on: the ECO's first pass
+now gives the early clock branches delay buffers before its repair
+(`flow/eco_skew.tcl`), and only the ECO's inputs changed. The stages
+before it (synthesis to detailed route) are those that run `release-1`
+rebuilt byte for byte from a clean checkout of commit 7bbce04, and their
+inputs are unchanged since. A `make signoff` from a clean checkout of
+this commit has not been run; the ECO repeated its result exactly from the
+same database at the same thread count in `release-1`, so it is expected
+to give `route-8`'s layout, but that is not shown.
+
+Release 1.0 is commit 7bbce04 (run `release-1`, `runs/release-1.rst`):
+one `make signoff` on a clean clone rebuilt synthesis to GDS in 4 h 53
+min and read SIGNOFF PASS, but its `make clock-tree` failed on 110.4 ps
+of register skew, so release 1.0 is not signed off in full.
+
+The figures below come from `route-8` and its sign-off run `pass8` unless
+a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,759 cycles | `release-1` (bench on RTL) |
-| testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs and `bist_restart` pass in the coverage and mutant checks | `release-1`, `bist-restart` |
-| coverage, lines / branches | 90% / 90% | 99.3% / 96.4% | `release-1` |
-| mutants, all / control | 85% / 70% | 30 of 30 / 17 of 20 (85.0%) with every run; 29 of 30 (96.7%) by the twelve runs alone, which bind at a release; 95 and 100 proved equivalent (`make formal-mutants`), 96 survives | `bist-restart` (`release-1`: 29 of 30, the check passes) |
-| setup, routed, every mode and corner | not negative | met, worst +6.7 ps (slow corner), +130.7 ps (fast), +94.1 ps (typical); `shift` +579.3 ps | `release-1` |
-| hold, routed, every mode and corner | not negative | met, worst +2.2 ps (fast corner), +13.5 ps (slow), +11.4 ps (typical), in every mode (`pass5` on `route-6`: -12.1 ps) | `release-1` |
-| slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `release-1` |
-| port registers off the mean arrival | at most 44.4 ps | sample port registers -39.3 to +10.0 ps at the slow corner, -23.8 to +10.0 ps at the fast one | `make clock-groups` on `route-7` |
-| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 549.6 ps / **110.4 ps** (miss); SRAM clocks 33.2 to 75.2 ps and read registers 26.6 to 79.0 ps ahead | `make clock-tree` in `release-1` |
-| clock tree, fast corner | at most 600 ps / 100 ps | 356.6 ps / **102.1 ps** (miss) | `make clock-tree` in `release-1` |
-| hold buffers | a few percent of the cells | 10,294 of 117,136 cells (8.8%), of which 229 on scan inputs; `route-4` had 21,995 (17.1%), 11,066 on scan inputs | `make hold-buffers` on `route-7` |
-| static IR drop at the workload | at most 2.4% per rail | 1.83% VDD (12.8 mV), 1.58% VSS (11.1 mV) | `release-1` |
-| power at the workload, typical corner | (reported) | 104.29 mW (the SRAM part is an estimate, from typical-only models) | `release-1` |
-| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass (`drc`, `lvs`, `gatesim` 24 of 24, `equiv`) | `release-1` |
-| detailed-route violations | 0 | 0 (flow route and the ECO's route; the ECO's swaps change no wire) | `release-1` (as `route-5` and `route-7`) |
+| 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,759 cycles | `route-8` (bench on RTL) |
+| testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs and `bist_restart` pass in the coverage and mutant checks | `route-8`, `bist-restart` |
+| coverage, lines / branches | 90% / 90% | 99.3% / 96.4% | `route-8` |
+| mutants, all / control | 85% / 70% | 30 of 30 / 17 of 20 (85.0%) with every run; 29 of 30 (96.7%) by the twelve runs alone, which bind at a release; 95 and 100 proved equivalent (`make formal-mutants`), 96 survives | `bist-restart` (`route-8`: 29 of 30, the check passes) |
+| setup, routed, every mode and corner | not negative | met, worst +4.9 ps (slow corner, at `ingest.pin_user_q[6]` from `s_axis_tuser[6]`), +129.8 ps (fast), +85.4 ps (typical); `shift` +579.0 ps | `route-8` (`release-1`: +6.7 ps) |
+| hold, routed, every mode and corner | not negative | met, worst +1.4 ps (fast corner, at `ingest.pin_user_q[6]`), +6.8 ps (slow), +11.1 ps (typical), in every mode | `route-8` (`release-1`: +2.2 ps) |
+| slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `route-8` |
+| port registers off the mean arrival | at most 44.4 ps | sample port registers -23.0 to +9.7 ps at the slow corner, -9.5 to +9.7 ps at the fast one (`route-7`: -39.3 to +10.0, -23.8 to +10.0) | `make clock-groups` on `route-8` |
+| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 543.4 ps / 85.7 ps; SRAM clocks 34.9 to 76.1 ps and read registers 27.6 to 80.4 ps ahead (`release-1`: 549.6 / 110.4 ps) | `make clock-tree` in `route-8` |
+| clock tree, fast corner | at most 600 ps / 100 ps | 355.1 ps / 87.0 ps (`release-1`: 356.6 / 102.1 ps) | `make clock-tree` in `route-8` |
+| hold buffers | a few percent of the cells | 9,895 of 116,741 cells (8.5%), of which 314 on scan inputs; `route-7` had 10,294 (8.8%), `route-4` 21,995 (17.1%) | `make hold-buffers` on `route-8` |
+| static IR drop at the workload | at most 2.4% per rail | 1.83% VDD (12.8 mV), 1.58% VSS (11.1 mV) | `route-8` |
+| power at the workload, typical corner | (reported) | 104.15 mW (the SRAM part is an estimate, from typical-only models) | `route-8` |
+| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass (`drc`, `lvs`, `gatesim` 24 of 24, `equiv`) | `route-8` |
+| detailed-route violations | 0 | 0 (flow route and the ECO's route; the ECO's swaps change no wire) | `route-8` (as `route-5`) |
 | global-route overflow | 0 | 0 | `release-1` (as `route-5`) |
 | placed timing, slow corner, ideal clocks, every mode | WNS no worse than -44 ps | +1.3 ps (`func`, `capture`, `bist`), +570.8 ps (`shift`), TNS 0; hold +12.0 ps | `make mode-timing` on `route-4`'s `3_place.odb`, which `route-5` reused |
-| scan chains | 16, within 2% | 16 of 1,251 or 1,252 flops (0.08%), 1 lockup latch, in clock-tree order | `make chain-balance` in `release-1` |
-| scan shift through every chain, final netlist | pass | pass, 16 chains, every flop at its place in the chain-order file | `make netlist-scan` in `release-1` |
-| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs, from the TAP map | `make netlist-bist` in `release-1` |
-| no control output unknown after reset | pass | pass | `make netlist-xprop` in `release-1` |
-| SLVT share | at most 25% | 14.35% of 117,127 cells | `make slvt-share` in `release-1` |
-| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 117,127 placed and routed | `release-1` |
-| starting utilization | 53% | 52.79% (53.17% with taps), 55.75% routed (56.14% with taps) | `make utilization` in `release-1` |
-| die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `release-1` |
+| scan chains | 16, within 2% | 16 of 1,251 or 1,252 flops (0.08%), 1 lockup latch, in clock-tree order | `make chain-balance` in `route-8` |
+| scan shift through every chain, final netlist | pass | pass, 16 chains, every flop at its place in the chain-order file | `make netlist-scan` in `route-8` |
+| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs, from the TAP map | `make netlist-bist` in `route-8` |
+| no control output unknown after reset | pass | pass | `make netlist-xprop` in `route-8` |
+| SLVT share | at most 25% | 14.40% of 116,732 cells | `make slvt-share` in `route-8` |
+| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 116,732 placed and routed | `route-8` |
+| starting utilization | 53% | 52.79% (53.17% with taps), 55.70% routed (56.09% with taps) | `make utilization` in `route-8` |
+| die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `route-8` |
 | landing checks | about 20 minutes | 1,451 s, 7 of 7 steps pass, from a clean clone of e2a48fe, with `release-1`'s ECO and views beside it (1,255 s alone, from 3c911f1) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
@@ -81,17 +88,20 @@ estimate of 50,000, but the symbol then takes 32,892 cycles against the
 ## Release
 
 Release 1.0 is commit 7bbce04. One `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of it gave this README's figures (run `release-1`), and
-its `--record` wrote `runs/signoff.csv`. It is not signed off in full: the
-sign-off command reads SIGNOFF PASS, and the project's `make clock-tree`
-misses the register skew (see Status and `signoff/pending`). The hand-off
-views that the run wrote equal the committed ones in `views/` byte for
-byte (the LEF abstract and the nine Liberty models), and the sign-off's
-`rebuilt` check compared them. The test-program files come from the same
-run: `test/tap_map.json` is committed, and `make handoff-test` writes the
-chain order from the final database. The commits after 7bbce04 add a
-testbench run, a report mode and records, and change neither the RTL, the
-constraints nor the flow.
+from a clean clone of it made run `release-1`. It is not signed off in
+full: the sign-off command reads SIGNOFF PASS, and the project's `make
+clock-tree` missed the register skew (110.4 ps). The commits after 7bbce04
+up to the ECO's skew step added a testbench run, a report mode and
+records, and changed neither the RTL, the constraints nor the flow.
+
+The ECO's skew step changes the flow. Run `route-8` on it is signed off
+(see Status), and its `--record` wrote `runs/signoff.csv`; the hand-off
+views in `views/` are `route-8`'s (`make handoff`, then `make
+handoff-commit`; the sign-off's `rebuilt` check compared them with the
+ones that `make handoff` had just built). The LEF abstract is unchanged
+from release 1.0; the nine Liberty models changed with the layout. No new
+release is named: a release needs one `make signoff` from a clean checkout,
+which has not been run on this flow.
 
 ## RTL freeze
 
@@ -128,43 +138,36 @@ test-program files (`make handoff`, `views/`, `test/`); the project's own
 checks, each seen to fail on its bad input (`make netlist-selftest`,
 `layout-selftest`, `handoff-selftest`, `formal-selftest`); one `make
 signoff` from a clean checkout that rebuilds all of it (`release-1`), and
-release 1.0. Setup and hold are met in every mode and corner
-(`release-1`); the sample port's window,
-which failed sign-off on 66 endpoints in `route-4`, is met since
-`route-6`. The ECO's reading of the routed layout equals sign-off's on
-the worst paths (+6.7 ps of setup, +2.2 ps of hold).
+release 1.0; the register skew, by the ECO's delay buffers on the early
+clock branches (`route-8`: 85.7 and 87.0 ps against 100 ps). Setup and
+hold are met in every mode and corner (`route-8`); the sample port's
+window, which failed sign-off on 66 endpoints in `route-4`, is met since
+`route-6`. The ECO's last reading of the routed layout is within 0.3 ps
+of sign-off's on the worst paths (setup +5.2 against +4.9 ps, hold +1.4
+ps in both).
 
-Open, in `signoff/pending` with its figures:
-
-- `clock-tree` (own check): register skew 110.4 ps at the slow corner and
-  102.1 ps at the fast one, over the 100 ps budget; `route-4` read 92.2 and
-  93.2 ps. The gated branches come 15.8 ps (slow) and 10.8 ps (fast) after
-  the mean (`make clock-groups`), one of them fed over a long net
-  (`delaybuf_9_clk` to a clock gate of the accumulator: 68 fF, 51 ps of
-  wire, 155 ps of slew), and the register tree and the gate tree part at
-  the `clk` port, where 4.2 ps of hold went to the spread of the port's
-  driver. Two changes were tried at the tree stage and are not in the
-  flow: a buffer beside each lifted gate (`runs/cts-3.rst`) made the gated
-  branches 2.6 ps later by the tree stage's estimate, with 29% fewer hold
-  buffers there, and was not routed; a root buffer behind the port
-  (`runs/route-7.rst`) ran at 4 threads, where the tree builder builds
-  another tree, so its comparison with the flow is void. While this row
-  stands, the design is not signed off.
+`signoff/pending` is empty.
 
 Open and not a sign-off item:
 
 - the instance count, 106,018 synthesized and 117,127 placed and routed
   against the estimate of about 50,000 (`LANES = 1` gives 88,356 cells but
   32,892 cycles a symbol);
-- hold buffers: 10,294, 8.8% of the cells, against the aim of a few
+- hold buffers: 9,895, 8.5% of the cells, against the aim of a few
   percent. Most sit on functional short paths from registers into logic
-  (5,569), which the ECO adds to where the routed clock differs from the
-  tree stage's estimate (3,154 in the ECO), and 1,533 on the ports' paths
-  (1,444 into logic, 89 into scan inputs), which the sample port's window
-  needs (`make hold-buffers` on `route-7`;
-  `runs/route-5.rst`);
-- mutant 96 survives with no better test and no proof: the proof found no
-  invariant in 20 minutes (the design specification, Verification);
+  (5,417), which the ECO adds to where the routed clock differs from the
+  tree stage's estimate (2,755 in the ECO's repair), and 1,536 on the
+  ports' paths (1,444 into logic, 92 into scan inputs), which the sample
+  port's window needs (`make hold-buffers` on `route-8`;
+  `runs/route-5.rst`). The fix is at the tree stage, which has not been
+  run again;
+- mutant 96 survives with no better test and no proof. The proof with
+  the averager and top-k kept found no invariant in 20 minutes (the
+  design specification, Verification), nor did one with the averager
+  alone kept. With the averager's update units cut as well, the proof
+  found a difference at their inputs: a core reset while a read of SRAM 0
+  is in flight makes the design drop the read data and the mutant load
+  it. No test has shown that difference at the block's outputs;
 - BIST_STATUS can read done with pass and fail clear (0x001) during a run:
   when the run bit rises as a run ends, before TCK has seen that run's
   done, and TCK then stops across the next run (`bist_restart`, which the
@@ -180,8 +183,9 @@ Open and not a sign-off item:
   whole design would move the paths again, and the incremental route of
   the repaired nets alone stopped with DRT-1231 in its third pass
   (`runs/route-6.rst`). The ECO's first pass therefore still routes the
-  whole design again (1 h 51 min in `release-1`). The last hold margin is
-  thin (+2.2 ps against the ECO's guard of 4 ps);
+  whole design again (80 min in `route-8`). The last hold margin is
+  thin (+1.4 ps against the ECO's guard of 4 ps, on a sample port
+  register);
 - the tree builder's result depends on the thread count, so the flow's
   `FLOW_CORES` of 8 must not change (`runs/cts-3.rst`);
 - the landing checks take 1,451 s against an aim of about 20 minutes: the
