@@ -908,7 +908,13 @@ catches, and each must find the difference.
        averager reloads it before it uses it. The proof needs the whole
        averager and top-k selector, update units included, and PDR found no
        invariant in 20 minutes. A bounded search found no difference in 21
-       cycles.
+       cycles. With the update units cut, so that the register's output is
+       compared in every cycle, the proof finds that difference (a core
+       reset during a read, ``96-reset-free`` in ``make formal-selftest``)
+       and, with the core reset held inactive, proves the two equal
+       (``96-reset-held`` in ``make formal-mutants``). That bounds where the
+       mutant acts; that the averager never uses the cut read is not
+       proved, so the mutant stays a survivor.
    * - 10
      - ``bist_fail`` high in the flush cycles at the end of BIST
      - caught by ``bist_restart``. With the core clock running, the TAP's

@@ -2,8 +2,12 @@
 
 FORMAL_RUN ?= build/formal
 
-# Mutant 96 is described in the script too, but its proof finds no invariant in 20 minutes
+# Mutant 96 is described in the script too, but its proof finds no invariant in 20 minutes.
+# At the averager's pins it is equivalent with the core reset held inactive, and differs
+# with the reset free (a bound on its effect, not a proof: it stays a survivor).
 FORMAL_EQUIVALENT = 95 100
+FORMAL_BOUNDED = 96-reset-held
+FORMAL_BOUNDED_DIFFERS = 96-reset-free
 
 # The bench catches these, so each proof must find a difference: mutant 16 with clk
 # alone, mutant 10 and the tap-capture change with free clocks
@@ -13,14 +17,14 @@ FORMAL_DIFFERS = 16 10 tap-capture
 
 formal-mutants:
 	status=0; \
-	for number in $(FORMAL_EQUIVALENT); do \
+	for number in $(FORMAL_EQUIVALENT) $(FORMAL_BOUNDED); do \
 	    python3 tb/formal/mutant_proof.py $$number --expect equivalent --out $(FORMAL_RUN) || status=1; \
 	done; \
 	exit $$status
 
 formal-selftest:
 	status=0; \
-	for number in $(FORMAL_DIFFERS); do \
+	for number in $(FORMAL_DIFFERS) $(FORMAL_BOUNDED_DIFFERS); do \
 	    python3 tb/formal/mutant_proof.py $$number --expect differs --out $(FORMAL_RUN) || status=1; \
 	done; \
 	exit $$status

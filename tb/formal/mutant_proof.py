@@ -49,6 +49,32 @@ MUTANTS = {
         "keep": ["averager", "topk"],
         "cut": [],
     },
+    # Mutant 96 at the averager's pins, with the update units cut. With the
+    # core reset free, the proof finds a difference at the update units'
+    # inputs: a reset while a read of SRAM 0 is in flight makes the design
+    # drop the read data and the mutant load it. With the core reset held
+    # inactive from the all-zero start, the two are equivalent there. This
+    # bounds the mutant's effect; it is no proof that the block's outputs
+    # are equal, so mutant 96 stays a survivor.
+    "96-reset-free": {
+        "what": "averager.g_sram[0].memory.read_q stuck at 1, update units cut, core reset free",
+        "file": "rtl/average_sram.sv",
+        "old": "    .enable      (read_q),\n",
+        "new": "    .enable      (1'b1),\n",
+        "instance": "average_sram$beam_selector.averager.g_sram[0].memory",
+        "keep": ["averager"],
+        "cut": ["averager.g_update", "averager.g_sram[1]", "averager.g_sram[2]"],
+    },
+    "96-reset-held": {
+        "what": "averager.g_sram[0].memory.read_q stuck at 1, update units cut, core reset held inactive",
+        "file": "rtl/average_sram.sv",
+        "old": "    .enable      (read_q),\n",
+        "new": "    .enable      (1'b1),\n",
+        "instance": "average_sram$beam_selector.averager.g_sram[0].memory",
+        "keep": ["averager"],
+        "cut": ["averager.g_update", "averager.g_sram[1]", "averager.g_sram[2]"],
+        "tie": {"in_core_reset.rst_n_out": "1'b1"},
+    },
     "100": {
         "what": "averager.g_sram[0].memory.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of check_q",
         "file": "rtl/average_sram.sv",
@@ -158,6 +184,14 @@ def clock_script(mutant):
     ]
 
 
+def tie_script(mutant):
+    # A free input of the miter (a cut unit's output) held at a constant
+    lines = []
+    for name, value in mutant.get("tie", {}).items():
+        lines += ["cd miter", f"delete -port w:{pattern(name)}", f"connect -set {pattern(name)} {value}", "cd .."]
+    return lines
+
+
 def write_miter(mutant, folder):
     files = design_files()
     original = ROOT / mutant["file"]
@@ -195,6 +229,7 @@ def write_miter(mutant, folder):
         "hierarchy -top miter",
         "flatten",
         *clock_script(mutant),
+        *tie_script(mutant),
         "techmap",
         "opt -fast",
         "setundef -zero -init",

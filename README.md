@@ -49,8 +49,8 @@ one `make signoff` on a clean clone rebuilt synthesis to GDS in 4 h 53
 min and read SIGNOFF PASS, but its `make clock-tree` failed on 110.4 ps
 of register skew, so release 1.0 is not signed off in full.
 
-The figures below come from `route-8` and its sign-off run `pass8` unless
-a row names another run.
+The figures below come from `route-8` and its sign-off run `pass8`, made
+with the flow of commit 81711ce, unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -79,7 +79,7 @@ a row names another run.
 | instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 116,732 placed and routed | `route-8` |
 | starting utilization | 53% | 52.79% (53.17% with taps), 55.70% routed (56.09% with taps) | `make utilization` in `route-8` |
 | die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `route-8` |
-| landing checks | about 20 minutes | 1,451 s, 7 of 7 steps pass, from a clean clone of e2a48fe, with `release-1`'s ECO and views beside it (1,255 s alone, from 3c911f1) | `.ci/run` |
+| landing checks | about 20 minutes | 838 s, 7 of 7 steps pass, from a clean clone of 81711ce with only the mutant proofs beside it (1,451 s from e2a48fe beside an ECO) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
@@ -165,9 +165,13 @@ Open and not a sign-off item:
   the averager and top-k kept found no invariant in 20 minutes (the
   design specification, Verification), nor did one with the averager
   alone kept. With the averager's update units cut as well, the proof
-  found a difference at their inputs: a core reset while a read of SRAM 0
+  finds a difference at their inputs: a core reset while a read of SRAM 0
   is in flight makes the design drop the read data and the mutant load
-  it. No test has shown that difference at the block's outputs;
+  it (`96-reset-free`, `make formal-selftest`); with the core reset held
+  inactive the two are equal there (`96-reset-held`, `make
+  formal-mutants`). That the update units never use the dropped read is
+  not proved, and no test has shown the difference at the block's
+  outputs;
 - BIST_STATUS can read done with pass and fail clear (0x001) during a run:
   when the run bit rises as a run ends, before TCK has seen that run's
   done, and TCK then stops across the next run (`bist_restart`, which the
@@ -188,9 +192,10 @@ Open and not a sign-off item:
   register);
 - the tree builder's result depends on the thread count, so the flow's
   `FLOW_CORES` of 8 must not change (`runs/cts-3.rst`);
-- the landing checks take 1,451 s against an aim of about 20 minutes: the
-  flow through placement takes about 1,200 s of it at 4 threads, and
-  `signoff run --early` about 250 s after it.
+- the landing checks take 838 s alone (81711ce) but took 1,451 s beside an
+  ECO (e2a48fe), over the aim of about 20 minutes: the flow through
+  placement takes 690 to 1,200 s of it at 4 threads, as the machine is
+  loaded.
 
 ## Layout of the repository
 
@@ -224,7 +229,7 @@ checkout took 6 h 4 min: 4 h 53 min to GDS, 13 min for the views and
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command): model self-check, vectors equal to the generator's, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run --early` on the placed database and `make layout-selftest`, in two lanes of four threads (1,255 s from a clean clone of 3c911f1) |
+| `bash .ci/run` | the landing checks (the test command): model self-check, vectors equal to the generator's, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run --early` on the placed database and `make layout-selftest`, in two lanes of four threads (838 s from a clean clone of 81711ce) |
 | `make function` | `signoff run signoff/beam_selector.toml --only lock,design,bench,coverage,mutants` |
 | `make synth` ... `make final` | flow stages (`place`, `cts`, `grt`, `route`, `final`), each restarted only when its inputs' content changes; `route` ends with the ECO's passes |
 | `make signoff [SIGNOFF_ARGS=--record]` | the layout to GDS, the hand-off views (4 jobs), then `signoff run` with the own checks beside it; fails if any of them fails |
@@ -234,7 +239,7 @@ checkout took 6 h 4 min: 4 h 53 min to GDS, 13 min for the views and
 | `make netlist-scan`, `netlist-xprop`, `netlist-bist` | scan shift (from the chain-order file), four-state reset and BIST (from the TAP map) simulations of the final netlist |
 | `make chain-balance`, `slvt-share`, `utilization`, `clock-tree` | own layout targets on the final database |
 | `make netlist-selftest`, `layout-selftest` | each own check on its bad input |
-| `make formal-mutants`, `formal-selftest` | equivalence proofs of mutants 95 and 100; the same proof must find mutant 16 (on `clk`), and mutant 10 and a TAP change with free clocks |
+| `make formal-mutants`, `formal-selftest` | equivalence proofs of mutants 95 and 100, and of mutant 96 at the averager's pins with the core reset held; the same proof must find mutant 16 (on `clk`), mutant 96 with the core reset free, and mutant 10 and a TAP change with free clocks |
 | `make port-clock [CHECK_ODB=... CHECK_SPEF=...]` | clock arrival and timing at the sample port's input registers, fast and slow corners (a report) |
 | `make hold-buffers [HOLD_ODB=...]` | hold buffers by the cell that starts each chain and the pin it feeds (a report) |
 | `make clock-groups [LAYOUT_ODB=... GROUPS_SPEF=...]` | clock latency by group of registers at each corner on the routed layout, or with `GROUPS_SPEF=` on a tree stage's database from the placement (a report) |
