@@ -303,9 +303,39 @@ probes moved by 3 ps or less. The LEF abstract is unchanged.
 ``runs/img/units.png`` and ``runs/img/routed.png`` are drawn from this
 run's final database and GDS.
 
+The incremental route, tried again
+----------------------------------
+
+After sign-off, a trial session routed ``route-8``'s repaired database
+(the first pass's ``5_4_eco_1_repaired.odb``) with every net keeping its
+wires but the 5,579 that the repair changed, at 8 threads: ``read_db``,
+``detailed_route`` with the flow's arguments (``-droute_end_iter 24``)
+inside ``catch``, then fill. A driver ran up to three sessions; after a
+DRT-1231 the net of the named pin also lost its wires in the next
+session, as ``signoff help closing`` advises.
+
+.. code-block:: text
+
+   attempt 1: 5,531 violations after the first pass, 862 after the second (peak 42.5 GB)
+   [ERROR DRT-1231] Pin accumulator.g_lane\[1\].g_position\[3\].sum_d\[100\]$_DFF_P_/D does not have access point
+              (third pass, 38 min in)
+   attempt 2 (that net cleared too): 5,532 and 853 violations
+   [ERROR DRT-1231] Pin column.even_branch.t3\[0\]\[11\]$_DFF_P_/D does not have access point
+              (third pass, 39 min in)
+
+The first attempt stopped on the same register as the incremental route
+of ``route-6``, which the repair had not touched either; cleared, the
+next attempt stopped on another untouched register at the same point.
+Two attempts took 77 minutes, as long as the whole design's route
+(80 minutes), so the third was stopped and the ECO's route stays the
+whole design's. Each of the router's first passes covers the whole die,
+whatever the size of the change, so an incremental route would save
+little here even if it ran through.
+
 What is next
 ------------
 
 The hold buffers stay at 8.5% of the cells, over the aim of a few
 percent; most sit on register-to-logic paths, which the tree stage's
-branches set. The ECO's route is still the whole design's.
+branches set. The ECO's route is still the whole design's. A ``make
+signoff`` from a clean checkout of this flow has not been run.

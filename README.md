@@ -186,8 +186,10 @@ Open and not a sign-off item:
 - the ECO's later passes never run a full repair: a second route of the
   whole design would move the paths again, and the incremental route of
   the repaired nets alone stopped with DRT-1231 in its third pass
-  (`runs/route-6.rst`). The ECO's first pass therefore still routes the
-  whole design again (80 min in `route-8`). The last hold margin is
+  (`runs/route-6.rst`), and on `route-8` it stopped so twice more, each
+  time on another register that the repair had not touched, even with the
+  last one's net cleared (`runs/route-8.rst`). The ECO's first pass
+  therefore still routes the whole design again (80 min in `route-8`). The last hold margin is
   thin (+1.4 ps against the ECO's guard of 4 ps, on a sample port
   register);
 - the tree builder's result depends on the thread count, so the flow's
