@@ -34,13 +34,13 @@ ps). `signoff/pending` is empty. Setup and hold are met in every mode at
 every corner: setup +4.9 ps at the slow corner, hold +1.4 ps at the fast
 one.
 
-`route-8` ran the flow of this commit from the ECO on: the ECO's first pass
+`route-8` ran the flow of commit 81711ce from the ECO on: the ECO's first pass
 now gives the early clock branches delay buffers before its repair
 (`flow/eco_skew.tcl`), and only the ECO's inputs changed. The stages
 before it (synthesis to detailed route) are those that run `release-1`
 rebuilt byte for byte from a clean checkout of commit 7bbce04, and their
 inputs are unchanged since. A `make signoff` from a clean checkout of
-this commit has not been run; the ECO repeated its result exactly from the
+that flow has not been run; the ECO repeated its result exactly from the
 same database at the same thread count in `release-1`, so it is expected
 to give `route-8`'s layout, but that is not shown.
 
@@ -150,7 +150,12 @@ ps in both).
 
 Open and not a sign-off item:
 
-- the instance count, 106,018 synthesized and 117,127 placed and routed
+- one `make signoff` from a clean checkout of the flow with the ECO's skew
+  step (commit 81711ce or later), which would make `route-8`'s result a
+  release: `route-8` restarted the flow at the ECO from the detailed route
+  that `release-1` had rebuilt, and a clean run takes about 5 hours;
+
+- the instance count, 106,018 synthesized and 116,732 placed and routed
   against the estimate of about 50,000 (`LANES = 1` gives 88,356 cells but
   32,892 cycles a symbol);
 - hold buffers: 9,895, 8.5% of the cells, against the aim of a few
@@ -189,13 +194,13 @@ Open and not a sign-off item:
   (`runs/route-6.rst`), and on `route-8` it stopped so twice more, each
   time on another register that the repair had not touched, even with the
   last one's net cleared (`runs/route-8.rst`). The ECO's first pass
-  therefore still routes the whole design again (80 min in `route-8`). The last hold margin is
-  thin (+1.4 ps against the ECO's guard of 4 ps, on a sample port
+  therefore still routes the whole design again (80 min in `route-8`).
+  The last hold margin is thin (+1.4 ps against the ECO's guard of 4 ps, on a sample port
   register);
 - the tree builder's result depends on the thread count, so the flow's
   `FLOW_CORES` of 8 must not change (`runs/cts-3.rst`);
-- the landing checks take 838 s alone (81711ce) but took 1,451 s beside an
-  ECO (e2a48fe), over the aim of about 20 minutes: the flow through
+- the landing checks take 838 s alone (81711ce), within the aim of about
+  20 minutes, but took 1,451 s beside an ECO (e2a48fe): the flow through
   placement takes 690 to 1,200 s of it at 4 threads, as the machine is
   loaded.
 
