@@ -244,6 +244,64 @@ to +10.0 and -23.8 to +10.0 ps), within the port window's 44.4 ps.
 ports to logic 1,444, logic to logic 728, logic to registers 1,261,
 read registers to logic 771, scan inputs 314, SRAM inputs 9.
 
+What the hold buffers are for
+-----------------------------
+
+``make hold-causes`` (``scripts/hold_causes.tcl`` and ``.py``, added after
+this run and run on its routed database and SPEF) times the worst hold
+path into every register data pin that a chain of hold buffers feeds,
+directly or through one gate: 4,992 pins, 4,745 of them launched by a
+register and 247 by an input port. For each path it takes the skew that
+the check sees (the capture clock's late arrival, less the reconvergence
+credit, less the launch clock's early arrival), the fixed part (hold
+uncertainty and hold time) and the budget (clock-to-output and logic
+without the buffers). At the fast corner:
+
+.. code-block:: text
+
+   Medians (ps): skew 33.9 (reconvergence credit 22.9), hold uncertainty and hold time 12.9,
+     clock-to-output 33.6, logic 6.5, hold buffers 24.7, lacking without them 5.2, slack 16.3
+     skew: would meet at zero skew: 3405
+     meets at this corner without its buffers: 1340
+   launch                             capture                             paths   skew budget lacking
+   accumulator sum_d                  accumulator handover_sum             1642   30.1   39.8     2.4
+   accumulator sum_d                  accumulator sum_d                    1166   31.7   39.8     4.7
+   accumulator sum_d                  accumulator sum_q                     476   37.3   39.8    10.1
+   accumulator sum_q                  accumulator handover_sum              254   33.3   43.5     1.7
+   store read_data                    crossbar lane_data                    218   68.9   58.0    22.2
+   ingest pin_data_q                  ingest entry_q                        187   26.0   39.2    -0.9
+   lanes[1] total                     accumulator sum_d                     126   85.4   70.1    26.5
+   lanes[0] total                     accumulator sum_d                     120   82.4   68.4    26.0
+
+No path lacks delay at zero skew: a register's clock-to-output delay
+alone (33.6 ps) covers the fixed part (12.9 ps). Every hold buffer on a
+register's path is there for clock skew.
+
+- 3,579 of the 4,745 paths (75%) stay inside the accumulator: the ring's
+  shifts from one position to the next, and the copy of the ring into the
+  hand-over register. They carry almost no logic (a median budget of 40.0
+  ps against a fixed part of 12.9 ps), so they meet up to about 27 ps of
+  skew, and they see a median of 32.0 ps. Each ring position
+  and each hand-over group has its own clock gate, an ICGx1 that drives the
+  BUFx24 at the head of its subtree. Its delay follows the wire to that
+  buffer. On the ring-to-hand-over path read in full, the ring gate takes
+  54.5 ps and the hand-over gate 80.6 ps (fast corner, derated), 26 of the
+  path's 35.6 ps of skew.
+- 366 paths from the row lanes' outputs into the ring (medians of 82 to
+  91 ps of skew) and 369 from the row SRAMs' read side into the crossbar
+  and the BIST compare (69 to 82 ps) cross from early branches to late
+  gated ones.
+- At the slow corner 4,105 of the paths meet without their buffers, so
+  the fast corner sets them. 1,247 paths meet at both corners without
+  their buffers (a median of 4.9 ps left at the fast corner): the tree
+  stage's margin (5 ps) and the ECO's (8 ps) put buffers on them.
+
+So the count is set at the tree stage, by the spread of the accumulator's
+gated branches and by how late they are against the ungated ones. The
+next tree should give the ring and hand-over gates one balanced subtree
+each lane, or a gate strong enough that its wire does not set its delay,
+and bring the gated branches to the mean. That has not been run.
+
 Sign-off
 --------
 

@@ -27,7 +27,7 @@ LAYOUT_OPENROAD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_CHECKS)/orfs) \
 	LOG_DIR=$(abspath $(LAYOUT_CHECKS)/logs) NUM_CORES=4 run
 
-.PHONY: chain-balance slvt-share utilization clock-tree layout-selftest units-picture hold-buffers clock-groups
+.PHONY: chain-balance slvt-share utilization clock-tree layout-selftest units-picture hold-buffers clock-groups hold-causes
 
 chain-balance:
 	python3 scripts/chain_balance.py $(SCAN_DEF) $(CHAIN_DESIGN)
@@ -41,6 +41,18 @@ HOLD_ODB ?= $(LAYOUT_ODB)
 hold-buffers:
 	$(LAYOUT_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers \
 	    HOLD_ODB=$(abspath $(HOLD_ODB))
+
+# The hold paths behind the hold buffers at one corner, split into skew, fixed part and
+# budget, a report that judges nothing (one in CAUSE_STRIDE register data pins is timed)
+CAUSE_STRIDE ?= 1
+CAUSE_CORNER ?= fast
+CAUSE_LOG = $(LAYOUT_CHECKS)/logs/hold_causes.log
+hold-causes:
+	rm -f $(CAUSE_LOG)
+	$(LAYOUT_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/hold_causes.tcl RUN_LOG_NAME_STEM=hold_causes \
+	    LAYOUT_DB=$(abspath $(LAYOUT_ODB)) CLOCK_SPEF=$(abspath $(GROUPS_SPEF)) CAUSE_STRIDE=$(CAUSE_STRIDE) \
+	    CAUSE_CORNER=$(CAUSE_CORNER)
+	python3 scripts/hold_causes.py $(CAUSE_LOG)
 
 # Clock arrival by group at each corner on the routed layout, a report that judges nothing
 GROUPS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
@@ -155,4 +167,6 @@ layout-selftest:
 	$(call expect_failure,clock_unannotated,$(MAKE) --no-print-directory clock-tree $(TINY_TREE) CLOCK_MODES=tree \
 	    CLOCK_SPEF=$(LAYOUT_CASES)/layout_clock_tree/partial.spef \
 	    CLOCK_WORK=$(LAYOUT_SELFTEST)/clock_unannotated,FAIL: clk: 1 tree nets have no parasitics)
+	$(call expect_pass,hold_causes_good,python3 scripts/hold_causes.py $(LAYOUT_CASES)/hold_causes/good.log)
+	$(call expect_failure,hold_causes_cut,python3 scripts/hold_causes.py $(LAYOUT_CASES)/hold_causes/cut.log,is not complete)
 	@echo "layout-selftest passed"

@@ -164,8 +164,15 @@ Open and not a sign-off item:
   tree stage's estimate (2,755 in the ECO's repair), and 1,536 on the
   ports' paths (1,444 into logic, 92 into scan inputs), which the sample
   port's window needs (`make hold-buffers` on `route-8`;
-  `runs/route-5.rst`). The fix is at the tree stage, which has not been
-  run again;
+  `runs/route-5.rst`). `make hold-causes` on `route-8` times the hold path
+  behind each of them: every one launched by a register is there for clock
+  skew, since clock-to-output alone covers the hold time and uncertainty;
+  75% of them are the accumulator's ring and hand-over copies, which see a
+  median of 32.0 ps of skew where about 27 ps would meet, between clock
+  gates (ICGx1) whose delays follow their wires; and 1,247 meet at both
+  corners without their buffers, which the tree stage's and the ECO's
+  margins put there (`runs/route-8.rst`). The fix is at the tree stage,
+  which has not been run again;
 - mutant 96 survives with no better test and no proof. The proof with
   the averager and top-k kept found no invariant in 20 minutes (the
   design specification, Verification), nor did one with the averager
@@ -249,6 +256,7 @@ checkout took 6 h 4 min: 4 h 53 min to GDS, 13 min for the views and
 | `make formal-mutants`, `formal-selftest` | equivalence proofs of mutants 95 and 100, and of mutant 96 at the averager's pins with the core reset held; the same proof must find mutant 16 (on `clk`), mutant 96 with the core reset free, and mutant 10 and a TAP change with free clocks |
 | `make port-clock [CHECK_ODB=... CHECK_SPEF=...]` | clock arrival and timing at the sample port's input registers, fast and slow corners (a report) |
 | `make hold-buffers [HOLD_ODB=...]` | hold buffers by the cell that starts each chain and the pin it feeds (a report) |
+| `make hold-causes [LAYOUT_ODB=... GROUPS_SPEF=... CAUSE_CORNER=...]` | the hold path into each register behind the hold buffers at one corner, split into skew, hold time and uncertainty, and clock-to-output and logic (a report) |
 | `make clock-groups [LAYOUT_ODB=... GROUPS_SPEF=...]` | clock latency by group of registers at each corner on the routed layout, or with `GROUPS_SPEF=` on a tree stage's database from the placement (a report) |
 | `make units-picture [ODB=...]` | the picture above |
 | `make check-floorplan`, `make early` | floorplan and scan targets, and `signoff run --early`, on the placed database |
