@@ -183,7 +183,14 @@ Open and not a sign-off item:
   inactive the two are equal there (`96-reset-held`, `make
   formal-mutants`). That the update units never use the dropped read is
   not proved, and no test has shown the difference at the block's
-  outputs;
+  outputs. By reasoning, not proof: every band reads each word of SRAM 0
+  before the update units take it, and a reset clears the word pipeline,
+  so the dropped word could only be used where a BIST write took the
+  place of a band's read; the BIST starts only after the whole core has
+  been idle, which a proof that cuts the other units cannot know, so such
+  a proof must keep nearly all of the block. Signal correspondence over
+  20 frames on the averager and top-k (`yosys-abc`, `&scorr -F 20`) did
+  not finish in 40 minutes;
 - BIST_STATUS can read done with pass and fail clear (0x001) during a run:
   when the run bit rises as a run ends, before TCK has seen that run's
   done, and TCK then stops across the next run (`bist_restart`, which the
