@@ -181,3 +181,13 @@ the router's markers.
      - 0
      - 0
      - 56,385
+   * - `cts-4 <cts-4.rst>`_
+     - 50b4741
+     - tree stage with ICGx4 clock gates (rejected: 10,813 hold buffers
+       against 7,044)
+     -
+     -
+     -
+     -
+     -
+     - 56,385

@@ -171,8 +171,11 @@ Open and not a sign-off item:
   median of 32.0 ps of skew where about 27 ps would meet, between clock
   gates (ICGx1) whose delays follow their wires; and 1,247 meet at both
   corners without their buffers, which the tree stage's and the ECO's
-  margins put there (`runs/route-8.rst`). The fix is at the tree stage,
-  which has not been run again;
+  margins put there (`runs/route-8.rst`). Clock gates one size up
+  (ICGx4) made it worse at the tree stage, 10,813 hold buffers against
+  7,044, with the accumulator's gated branches 23 to 41 ps later
+  (`runs/cts-4.rst`, rejected). The fix is in the feed of those gates at
+  the tree stage, which has not been run;
 - mutant 96 survives with no better test and no proof. The proof with
   the averager and top-k kept found no invariant in 20 minutes (the
   design specification, Verification), nor did one with the averager
