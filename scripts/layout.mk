@@ -167,6 +167,6 @@ layout-selftest:
 	$(call expect_failure,clock_unannotated,$(MAKE) --no-print-directory clock-tree $(TINY_TREE) CLOCK_MODES=tree \
 	    CLOCK_SPEF=$(LAYOUT_CASES)/layout_clock_tree/partial.spef \
 	    CLOCK_WORK=$(LAYOUT_SELFTEST)/clock_unannotated,FAIL: clk: 1 tree nets have no parasitics)
-	$(call expect_pass,hold_causes_good,python3 scripts/hold_causes.py $(LAYOUT_CASES)/hold_causes/good.log)
-	$(call expect_failure,hold_causes_cut,python3 scripts/hold_causes.py $(LAYOUT_CASES)/hold_causes/cut.log,is not complete)
+	$(call expect_pass,hold_causes_good,python3 scripts/hold_causes.py $(LAYOUT_CASES)/layout_hold_causes/good.log)
+	$(call expect_failure,hold_causes_cut,python3 scripts/hold_causes.py $(LAYOUT_CASES)/layout_hold_causes/cut.log,is not complete)
 	@echo "layout-selftest passed"
