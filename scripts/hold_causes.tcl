@@ -9,12 +9,25 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LAYOUT_DB)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(CLOCK_SPEF)
+# With GROUPS_SPEF= (empty) the wires are estimated from the placement with the tree
+# stage's clock wire model, as make clock-groups does, so that a tree can be read before
+# routing.
+set spef_file $::env(CLOCK_SPEF)
+if {$spef_file eq ""} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
 }
 set ::clock_tree_built 1
 source $::env(BEAM_SDC_FILE)
 set_propagated_clock [all_clocks]
+if {$spef_file eq ""} {
+  estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 set block [ord::get_db_block]
 

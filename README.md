@@ -266,7 +266,7 @@ checkout took 6 h 4 min: 4 h 53 min to GDS, 13 min for the views and
 | `make formal-mutants`, `formal-selftest` | equivalence proofs of mutants 95 and 100, and of mutant 96 at the averager's pins with the core reset held; the same proof must find mutant 16 (on `clk`), mutant 96 with the core reset free, and mutant 10 and a TAP change with free clocks |
 | `make port-clock [CHECK_ODB=... CHECK_SPEF=...]` | clock arrival and timing at the sample port's input registers, fast and slow corners (a report) |
 | `make hold-buffers [HOLD_ODB=...]` | hold buffers by the cell that starts each chain and the pin it feeds (a report) |
-| `make hold-causes [LAYOUT_ODB=... GROUPS_SPEF=... CAUSE_CORNER=...]` | the hold path into each register behind the hold buffers at one corner, split into skew, hold time and uncertainty, and clock-to-output and logic (a report) |
+| `make hold-causes [LAYOUT_ODB=... GROUPS_SPEF=... CAUSE_CORNER=...]` | the hold path into each register behind the hold buffers at one corner, split into skew, hold time and uncertainty, and clock-to-output and logic (a report; with `GROUPS_SPEF=` empty it reads a tree before routing, wires estimated from the placement) |
 | `make clock-groups [LAYOUT_ODB=... GROUPS_SPEF=...]` | clock latency by group of registers at each corner on the routed layout, or with `GROUPS_SPEF=` on a tree stage's database from the placement (a report) |
 | `make units-picture [ODB=...]` | the picture above |
 | `make check-floorplan`, `make early` | floorplan and scan targets, and `signoff run --early`, on the placed database |
