@@ -191,3 +191,15 @@ the router's markers.
      -
      -
      - 56,385
+   * - `cts-5 <cts-5.rst>`_
+     - 50b4741
+     - tree stage with a feed buffer for the lifted clock gates, placed
+       at their centre and stepped to the mean (hold buffers 5,364, 4.8%,
+       against 7,044; setup -2.8 ps at a sample port register; not
+       routed, not in the flow)
+     - -2.8 (after the tree)
+     -
+     -
+     -
+     -
+     - 56,385

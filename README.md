@@ -174,8 +174,16 @@ Open and not a sign-off item:
   margins put there (`runs/route-8.rst`). Clock gates one size up
   (ICGx4) made it worse at the tree stage, 10,813 hold buffers against
   7,044, with the accumulator's gated branches 23 to 41 ps later
-  (`runs/cts-4.rst`, rejected). The fix is in the feed of those gates at
-  the tree stage, which has not been run;
+  (`runs/cts-4.rst`, rejected). The cause is the tree stage's gate
+  balance, which lifts those sixteen gates onto one tree net and estimates
+  the lift as if that net kept its load: measured, they land 40 to 56 ps
+  late instead of some 14 ps early. A feed buffer of their own, at their
+  centre and stepped to the mean by measured delay, brought them to -7.6
+  to +1.4 ps of the mean (fast corner) and the tree stage's hold buffers
+  from 7,044 (6.2%) to 5,364 (4.8%), but left setup at -2.8 ps on a sample
+  port register, since the mean moved and the port's twin leaves did not
+  (`runs/cts-5.rst`, tree stage only). It is not in the flow: it needs the
+  port's twin leaves aimed again, a route, the ECO and a sign-off;
 - mutant 96 survives with no better test and no proof. The proof with
   the averager and top-k kept found no invariant in 20 minutes (the
   design specification, Verification), nor did one with the averager
