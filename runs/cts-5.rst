@@ -120,6 +120,40 @@ hold needs 167 more SLVT buffers, and its setup reads -2.8 ps on
 output). The twin leaves aim at the mean less ``port_advance_ps`` (10 ps)
 by the balance step's own estimate, which did not see the move.
 
+The port's twin leaves aimed again
+-----------------------------------
+
+A second tree stage, in another clone with the same block, also raised
+``port_advance_ps`` from 10 to 16 ps, by the 6 to 7 ps that the port
+registers had moved against the mean. The twin step then hung six of its
+34 leaves (31 registers) one level higher, an estimated 41 ps before the
+mean, since its levels lie far apart there; the rest stayed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, placement parasitics
+     - feed buffers
+     - and ``port_advance_ps`` 16
+   * - hold buffers
+     - 5,364 (4.8%)
+     - 5,362 (4.8%)
+   * - SLVT buffers for the sample port's hold
+     - 1,509
+     - 1,409
+   * - sample port registers against all, fast / slow
+     - +14.6 / +8.9 ps
+     - +12.7 / +5.1 ps
+   * - worst setup, both corners
+     - -2.8 ps (``ingest.pin_valid_q``)
+     - -3.0 ps (``ingest.pin_valid_q``), TNS -5.2 ps
+
+The group moved, the worst setup did not: it lies on the valid register
+of the sample port, one register of a leaf that the ECO's skew step delays
+in the flow (``runs/route-8.rst``), and its path was not read. So the
+port's setup at the tree stage is not set by the group's offset, and what
+sets it is open.
+
 What this run shows, and what it does not
 -----------------------------------------
 
@@ -132,9 +166,9 @@ since the clean-checkout ``make signoff`` of commit 2610a03 held the
 machine's memory in its detailed routes, and a routed, signed-off layout
 with this change needs another whole run. The ECO after routing added
 2,851 hold buffers to the flow's tree in ``route-8``; what it adds to this
-tree is not known. The sample port's setup must be restored before routing,
-for instance by aiming the twin leaves again after the feeds, which has not
-been tried. The change is not in the flow.
+tree is not known. The sample port's setup must be restored before routing;
+aiming the twin leaves again moved the group but not that register (above).
+The change is not in the flow.
 
 The block as tried, from the clone's ``git diff`` (the moves also keep a
 list of the gates that they lift, ``emptied_by_gate``)::
