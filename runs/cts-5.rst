@@ -149,10 +149,18 @@ mean, since its levels lie far apart there; the rest stayed.
      - -3.0 ps (``ingest.pin_valid_q``), TNS -5.2 ps
 
 The group moved, the worst setup did not: it lies on the valid register
-of the sample port, one register of a leaf that the ECO's skew step delays
-in the flow (``runs/route-8.rst``), and its path was not read. So the
-port's setup at the tree stage is not set by the group's offset, and what
-sets it is open.
+of the sample port. Its path, read in full at the slow corner in the
+flow's tree and in the first trial's, has the same reference register
+(``column.odd_branch.s2[0][31]``, 544.7 and 544.5 ps) and the same capture
+clock (1334.3 ps) in both. What differs is the port's input buffer
+``input401``: the flow's repair had swapped it to SLVT (41.9 ps), the
+trial's left it LVT (50.8 ps)::
+
+    flow:  1169.48 ^ input401/Y (BUFx2_ASAP7_75t_SL)   slack 6.76 (MET)
+    trial: 1178.13 ^ input401/Y (BUFx2_ASAP7_75t_L)    slack -2.80 (VIOLATED)
+
+So the miss is a choice of the tree stage's repair, which the ECO's
+threshold-voltage swaps make on such paths, and not the clock.
 
 What this run shows, and what it does not
 -----------------------------------------
@@ -166,9 +174,8 @@ since the clean-checkout ``make signoff`` of commit 2610a03 held the
 machine's memory in its detailed routes, and a routed, signed-off layout
 with this change needs another whole run. The ECO after routing added
 2,851 hold buffers to the flow's tree in ``route-8``; what it adds to this
-tree is not known. The sample port's setup must be restored before routing;
-aiming the twin leaves again moved the group but not that register (above).
-The change is not in the flow.
+tree is not known. The sample port's setup miss at the tree stage is a threshold-voltage
+choice on one input buffer (above). The change is not in the flow.
 
 The block as tried, from the clone's ``git diff`` (the moves also keep a
 list of the gates that they lift, ``emptied_by_gate``)::
