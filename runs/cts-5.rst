@@ -1,4 +1,4 @@
-cts-5: a feed buffer for the lifted clock gates, tree stage only
+cts-5: a feed buffer for the lifted clock gates, to global route
 ===============================================================
 
 ``make hold-causes`` on ``route-8`` put 75% of the hold buffers on the
@@ -162,20 +162,70 @@ trial's left it LVT (50.8 ps)::
 So the miss is a choice of the tree stage's repair, which the ECO's
 threshold-voltage swaps make on such paths, and not the clock.
 
-What this run shows, and what it does not
------------------------------------------
+Global route
+------------
+
+Once the clean run's detailed route had ended, the first trial's tree
+(feed buffers, ``port_advance_ps`` 10) went on through the flow's global
+route stage, its setup repair included, at 4 threads, beside the clean
+run's ECO. The stage's own reading, both corners in one session, against
+that of the clean run on the flow's tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route stage
+     - flow (clean checkout)
+     - feed buffers
+   * - worst setup
+     - -2.4 ps
+     - -33.7 ps
+   * - setup TNS
+     - -2.4 ps
+     - -2,131.9 ps
+   * - repair
+     - met (+1.1 ps at its end)
+     - ``RSZ-0062`` unable to repair all setup violations, 254 endpoints left
+   * - wire length
+     - 866,788 um
+     - 861,303 um
+
+Two kinds of path were read in full on the trial's global-route database,
+with wires estimated from the placement:
+
+- The row lanes' outputs into the ring (``lanes[1].squarer.beam[4].total``
+  into ``accumulator...sum_d``) miss setup by 19.6 ps. In the flow's tree
+  the ring's branches came 16 to 26 ps after the mean, which these paths
+  used; at the mean they no longer have it. The hold buffers that the late
+  ring needed and the setup that it gave are the same skew.
+- The worst endpoint after the repair, ``topk.g_list[3]...pop_value[3]``
+  from the averager's update, is captured 24 ps earlier than in the flow
+  (1339.8 against 1363.8 ps at the slow corner), on a clock path that the
+  trial did not touch: the gate tree above ``topk.g_list[3]``'s delay
+  buffers arrives earlier once the sixteen clock pins have left its nets.
+  The feeds are measured after the move, the other gates are not. Its data
+  arrive 42 ps later than in the flow's database, where the tree stage's
+  and this stage's repairs had made other choices.
+
+So the feed buffers trade the accumulator's hold buffers for setup on the
+paths into the ring, and move gated branches that the step does not
+measure. The trial is rejected in this form. A next form would measure
+every gate's branch after the feeds, not only the lifted ones, and give
+the lanes' paths into the ring the logic margin that the late ring used
+to give them, which is an RTL or synthesis question.
+
+What this run shows
+-------------------
 
 The cause of most of the hold buffers is the balance step's lift of
 sixteen gates onto one net, which it estimates as if the net were
-unloaded. A feed buffer for the lifted gates and a measured fine step
-bring them to the mean and take the tree stage's hold buffers from 6.2% to
-4.8% of the cells. The run stopped at the tree stage: it was not routed,
-since the clean-checkout ``make signoff`` of commit 2610a03 held the
-machine's memory in its detailed routes, and a routed, signed-off layout
-with this change needs another whole run. The ECO after routing added
-2,851 hold buffers to the flow's tree in ``route-8``; what it adds to this
-tree is not known. The sample port's setup miss at the tree stage is a threshold-voltage
-choice on one input buffer (above). The change is not in the flow.
+unloaded: the ring comes out 16 to 26 ps late, and that lateness is both
+what the ring's hold buffers pay for and what the lanes' setup into the
+ring lives on. A feed buffer for the lifted gates and a measured fine
+step bring them to the mean and take the tree stage's hold buffers from
+6.2% to 4.8% of the cells, but global route then misses setup by 33.7 ps,
+where the flow's tree reads -2.4 ps. The change is not in the flow. It
+was not routed in detail.
 
 The block as tried, from the clone's ``git diff`` (the moves also keep a
 list of the gates that they lift, ``emptied_by_gate``)::

@@ -193,11 +193,11 @@ the router's markers.
      - 56,385
    * - `cts-5 <cts-5.rst>`_
      - 50b4741
-     - tree stage with a feed buffer for the lifted clock gates, placed
-       at their centre and stepped to the mean (hold buffers 5,364, 4.8%,
-       against 7,044; setup -2.8 ps at a sample port register; not
-       routed, not in the flow)
-     - -2.8 (after the tree)
+     - tree stage and global route with a feed buffer for the lifted
+       clock gates, placed at their centre and stepped to the mean (hold
+       buffers 5,364, 4.8%, against 7,044 after the tree; setup -33.7 ps
+       at global route against -2.4 ps; rejected)
+     - -33.7 (global route)
      -
      -
      -

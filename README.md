@@ -180,10 +180,13 @@ Open and not a sign-off item:
   late instead of some 14 ps early. A feed buffer of their own, at their
   centre and stepped to the mean by measured delay, brought them to -7.6
   to +1.4 ps of the mean (fast corner) and the tree stage's hold buffers
-  from 7,044 (6.2%) to 5,364 (4.8%), with setup at -2.8 ps on the sample
-  port's valid register, where the tree stage's repair left the port's
-  input buffer LVT (`runs/cts-5.rst`, tree stage only). It is not in the
-  flow: it needs a route, the ECO and a sign-off, some five hours;
+  from 7,044 (6.2%) to 5,364 (4.8%), but global route then missed setup
+  by 33.7 ps (the flow's tree: -2.4 ps): the row lanes' paths into the
+  ring had lived on the ring's lateness, and other gated branches moved
+  earlier once the sixteen clock pins left their nets (`runs/cts-5.rst`,
+  rejected). The late ring is thus both the hold buffers' cause and the
+  lanes' setup margin; fewer hold buffers there need that margin found in
+  the logic first;
 - mutant 96 survives with no better test and no proof. The proof with
   the averager and top-k kept found no invariant in 20 minutes (the
   design specification, Verification), nor did one with the averager
