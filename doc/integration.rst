@@ -17,8 +17,11 @@ layout byte for byte. Run ``route-8`` then ran the ECO again with delay
 buffers on the early clock branches: sign-off ``pass8`` reads SIGNOFF
 PASS with at least 4.9 ps of setup slack (slow corner) and 1.4 ps of hold
 slack (fast corner), and every own check passes, ``make clock-tree``
-included, so ``route-8`` is signed off. The hand-off views in ``views/``
-are ``route-8``'s. Each table names its run, so that a later run replaces
+included, so ``route-8`` is signed off. Release 1.1 (run ``release-2``,
+one ``make signoff`` from a clean checkout of commit 2610a03) rebuilt the
+layout of ``route-8`` with the same sign-off figures, and is signed off
+in full. The hand-off views in ``views/`` are ``route-8``'s, which the
+views rebuilt in ``release-2`` equal. Each table names its run, so that a later run replaces
 the figures one table at a time; the tables that still name ``route-7``
 or ``pass6`` have not been read again on ``route-8``.
 
@@ -621,9 +624,13 @@ What was not met or checked
 
 Sign-off ``pass8`` on run ``route-8`` meets setup and hold in every mode
 and corner. The worst setup slack is 4.9 ps at the slow corner and the
-worst hold slack 1.4 ps at the fast corner, both at the sample port's
-register ``ingest.pin_user_q[6]`` from ``s_axis_tuser[6]``, and it reads
-SIGNOFF PASS. ``make clock-tree`` on ``route-8`` reads a register skew of
+worst hold slack 1.4 ps at the fast corner: setup at the sample port's
+register ``ingest.pin_user_q[6]`` from ``s_axis_tuser[6]``, hold at the
+accumulator's ring register ``accumulator.g_lane[1].g_position[4].sum_q[62]``
+from the row lane's ``lanes[1].squarer.beam[4].total[21]``. It reads
+SIGNOFF PASS, and so does release 1.1 (run ``release-2``), one ``make
+signoff`` from a clean checkout of commit 2610a03 that rebuilt this layout
+with the same figures. ``make clock-tree`` on ``route-8`` reads a register skew of
 85.7 ps (slow) and 87.0 ps (fast) against 100 ps, where ``route-7`` had
 110.4 and 102.1 ps.
 

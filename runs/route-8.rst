@@ -342,9 +342,13 @@ start and 55.70% routed, ``clock-tree``), so the ``clock-tree`` row left
      - +1.4
      - +11.1
 
-The worst setup and the worst hold are both at the sample port's register
-``ingest.pin_user_q[6]`` from ``s_axis_tuser[6]`` (``route-7``: +6.7 ps
-of setup on the band sums, +2.2 ps of hold in the accumulator). ``make
+The worst setup is at the sample port's register ``ingest.pin_user_q[6]``
+from ``s_axis_tuser[6]`` (``route-7``: +6.7 ps of setup on the band sums,
++2.2 ps of hold in the accumulator). This record first named the same
+register for the worst hold; the sign-off reports of ``release-2``, which
+has the same figures, put it at
+``accumulator.g_lane[1].g_position[4].sum_q[62]`` from
+``lanes[1].squarer.beam[4].total[21]`` (``runs/release-2.rst``). ``make
 port-clock`` on the final database and SPEF reads hold +6.9 ps and setup
 +6.4 ps at the sample port's registers with both corners in one session.
 Power at the workload is 104.15 mW (``route-7``: 104.29), static drop

@@ -191,6 +191,17 @@ the router's markers.
      -
      -
      - 56,385
+   * - `release-2 <release-2.rst>`_
+     - 50b4741
+     - one ``make signoff`` from a clean checkout of 2610a03 (release
+       1.1): synthesis to GDS, the ECO's four passes with the skew step,
+       views, sign-off; the layout of ``route-8``
+     - +4.9
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 56,385
    * - `cts-5 <cts-5.rst>`_
      - 50b4741
      - tree stage and global route with a feed buffer for the lifted

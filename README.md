@@ -21,36 +21,36 @@ same run, drawn from its GDS, is `runs/img/routed.png`.
 
 ## Status
 
-Run `route-8` (`runs/route-8.rst`) is signed off: `make signoff
-SIGNOFF_ARGS=--record` reads **SIGNOFF PASS** from the sign-off command,
-with 29 checks passing (lock, rebuilt, size, placement, structure, design,
-grid, bench, coverage, equiv, macros, lvs, gatesim, crossings, power,
-parasitics, electrical, corners, drc, mutants, ir, rtl, slack, exceptions,
-clocks, constrained, sdc, routing and goals; `frozen`, `antenna`, `levels`,
+Release 1.1 is commit 2610a03 (run `release-2`, `runs/release-2.rst`):
+one `make signoff SIGNOFF_ARGS=--record` on a clean clone of it, on a
+machine that held none of the earlier runs' files, rebuilt synthesis to
+GDS, the ECO's passes included, in 4 h 10 min, wrote the hand-off views
+and read **SIGNOFF PASS** from the sign-off command, with 29 checks
+passing (lock, rebuilt, size, placement, structure, design, grid, bench,
+coverage, equiv, macros, lvs, gatesim, crossings, power, parasitics,
+electrical, corners, drc, mutants, ir, rtl, slack, exceptions, clocks,
+constrained, sdc, routing and goals; `frozen`, `antenna`, `levels`,
 `faults` and `record` had nothing to judge), and every one of the
-project's own checks passes beside it, `make clock-tree` included (register
-skew 85.7 ps at the slow corner and 87.0 ps at the fast one, against 100
-ps). `signoff/pending` is empty. Setup and hold are met in every mode at
-every corner: setup +4.9 ps at the slow corner, hold +1.4 ps at the fast
-one.
+project's own checks passed beside it, `make clock-tree` included
+(register skew 85.7 ps at the slow corner and 87.0 ps at the fast one,
+against 100 ps). `signoff/pending` is empty. Setup and hold are met in
+every mode at every corner: setup +4.9 ps at the slow corner, hold +1.4
+ps at the fast one.
 
-`route-8` ran the flow of commit 81711ce from the ECO on: the ECO's first pass
-now gives the early clock branches delay buffers before its repair
-(`flow/eco_skew.tcl`), and only the ECO's inputs changed. The stages
-before it (synthesis to detailed route) are those that run `release-1`
-rebuilt byte for byte from a clean checkout of commit 7bbce04, and their
-inputs are unchanged since. A `make signoff` from a clean checkout of
-that flow has not been run; the ECO repeated its result exactly from the
-same database at the same thread count in `release-1`, so it is expected
-to give `route-8`'s layout, but that is not shown.
+The layout is that of run `route-8` (`runs/route-8.rst`), which had run
+the same flow's ECO on a detailed route that an earlier clean checkout
+had rebuilt: the ECO printed the same figures pass for pass, sign-off
+the same figures, and `--record` wrote the same `runs/signoff.csv`. The
+commits after 2610a03 add records, a test-case folder's new name and a
+report mode, and change neither the RTL, the constraints nor the flow.
 
 Release 1.0 is commit 7bbce04 (run `release-1`, `runs/release-1.rst`):
-one `make signoff` on a clean clone rebuilt synthesis to GDS in 4 h 53
-min and read SIGNOFF PASS, but its `make clock-tree` failed on 110.4 ps
-of register skew, so release 1.0 is not signed off in full.
+it read SIGNOFF PASS, but its `make clock-tree` failed on 110.4 ps of
+register skew, so release 1.0 is not signed off in full.
 
-The figures below come from `route-8` and its sign-off run `pass8`, made
-with the flow of commit 81711ce, unless a row names another run.
+The figures below come from run `release-2` and its sign-off, which equal
+those of `route-8` and its sign-off `pass8`, unless a row names another
+run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -58,28 +58,28 @@ with the flow of commit 81711ce, unless a row names another run.
 | testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs and `bist_restart` pass in the coverage and mutant checks | `route-8`, `bist-restart` |
 | coverage, lines / branches | 90% / 90% | 99.3% / 96.4% | `route-8` |
 | mutants, all / control | 85% / 70% | 30 of 30 / 17 of 20 (85.0%) with every run; 29 of 30 (96.7%) by the twelve runs alone, which bind at a release; 95 and 100 proved equivalent (`make formal-mutants`), 96 survives | `bist-restart` (`route-8`: 29 of 30, the check passes) |
-| setup, routed, every mode and corner | not negative | met, worst +4.9 ps (slow corner, at `ingest.pin_user_q[6]` from `s_axis_tuser[6]`), +129.8 ps (fast), +85.4 ps (typical); `shift` +579.0 ps | `route-8` (`release-1`: +6.7 ps) |
-| hold, routed, every mode and corner | not negative | met, worst +1.4 ps (fast corner, at `ingest.pin_user_q[6]`), +6.8 ps (slow), +11.1 ps (typical), in every mode | `route-8` (`release-1`: +2.2 ps) |
-| slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `route-8` |
-| port registers off the mean arrival | at most 44.4 ps | sample port registers -23.0 to +9.7 ps at the slow corner, -9.5 to +9.7 ps at the fast one (`route-7`: -39.3 to +10.0, -23.8 to +10.0) | `make clock-groups` on `route-8` |
-| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 543.4 ps / 85.7 ps; SRAM clocks 34.9 to 76.1 ps and read registers 27.6 to 80.4 ps ahead (`release-1`: 549.6 / 110.4 ps) | `make clock-tree` in `route-8` |
-| clock tree, fast corner | at most 600 ps / 100 ps | 355.1 ps / 87.0 ps (`release-1`: 356.6 / 102.1 ps) | `make clock-tree` in `route-8` |
-| hold buffers | a few percent of the cells | 9,895 of 116,741 cells (8.5%), of which 314 on scan inputs; `route-7` had 10,294 (8.8%), `route-4` 21,995 (17.1%) | `make hold-buffers` on `route-8` |
-| static IR drop at the workload | at most 2.4% per rail | 1.83% VDD (12.8 mV), 1.58% VSS (11.1 mV) | `route-8` |
-| power at the workload, typical corner | (reported) | 104.15 mW (the SRAM part is an estimate, from typical-only models) | `route-8` |
-| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass (`drc`, `lvs`, `gatesim` 24 of 24, `equiv`) | `route-8` |
-| detailed-route violations | 0 | 0 (flow route and the ECO's route; the ECO's swaps change no wire) | `route-8` (as `route-5`) |
-| global-route overflow | 0 | 0 | `release-1` (as `route-5`) |
+| setup, routed, every mode and corner | not negative | met, worst +4.9 ps (slow corner, at `ingest.pin_user_q[6]` from `s_axis_tuser[6]`), +129.8 ps (fast), +85.4 ps (typical); `shift` +579.0 ps | `release-2`, as `route-8` (`release-1`: +6.7 ps) |
+| hold, routed, every mode and corner | not negative | met, worst +1.4 ps (fast corner, at `accumulator.g_lane[1].g_position[4].sum_q[62]` from `lanes[1].squarer.beam[4].total[21]`), +6.8 ps (slow), +11.1 ps (typical), in every mode | `release-2`, as `route-8` (`release-1`: +2.2 ps) |
+| slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `release-2` |
+| port registers off the mean arrival | at most 44.4 ps | sample port registers -23.0 to +9.7 ps at the slow corner, -9.5 to +9.7 ps at the fast one (`route-7`: -39.3 to +10.0, -23.8 to +10.0) | `make clock-groups` on `release-2` |
+| clock tree, insertion / register skew, slow corner | at most 600 ps / 100 ps | 543.4 ps / 85.7 ps; SRAM clocks 34.9 to 76.1 ps and read registers 27.6 to 80.4 ps ahead (`release-1`: 549.6 / 110.4 ps) | `make clock-tree` in `release-2` |
+| clock tree, fast corner | at most 600 ps / 100 ps | 355.1 ps / 87.0 ps (`release-1`: 356.6 / 102.1 ps) | `make clock-tree` in `release-2` |
+| hold buffers | a few percent of the cells | 9,895 of 116,741 cells (8.5%), of which 314 on scan inputs; `route-7` had 10,294 (8.8%), `route-4` 21,995 (17.1%) | `make hold-buffers` on `release-2` |
+| static IR drop at the workload | at most 2.4% per rail | 1.83% VDD (12.8 mV), 1.58% VSS (11.1 mV) | `release-2` |
+| power at the workload, typical corner | (reported) | 104.15 mW (the SRAM part is an estimate, from typical-only models) | `release-2` |
+| DRC, LVS, gate-level bench, equivalence to synthesis and RTL | pass | pass (`drc`, `lvs`, `gatesim` 24 of 24, `equiv`) | `release-2` |
+| detailed-route violations | 0 | 0 (flow route and the ECO's route; the ECO's swaps change no wire) | `release-2` |
+| global-route overflow | 0 | 0 | `release-2` |
 | placed timing, slow corner, ideal clocks, every mode | WNS no worse than -44 ps | +1.3 ps (`func`, `capture`, `bist`), +570.8 ps (`shift`), TNS 0; hold +12.0 ps | `make mode-timing` on `route-4`'s `3_place.odb`, which `route-5` reused |
-| scan chains | 16, within 2% | 16 of 1,251 or 1,252 flops (0.08%), 1 lockup latch, in clock-tree order | `make chain-balance` in `route-8` |
-| scan shift through every chain, final netlist | pass | pass, 16 chains, every flop at its place in the chain-order file | `make netlist-scan` in `route-8` |
-| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs, from the TAP map | `make netlist-bist` in `route-8` |
-| no control output unknown after reset | pass | pass | `make netlist-xprop` in `route-8` |
-| SLVT share | at most 25% | 14.40% of 116,732 cells | `make slvt-share` in `route-8` |
-| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 116,732 placed and routed | `route-8` |
-| starting utilization | 53% | 52.79% (53.17% with taps), 55.70% routed (56.09% with taps) | `make utilization` in `route-8` |
-| die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `route-8` |
-| landing checks | about 20 minutes | 838 s, 7 of 7 steps pass, from a clean clone of 81711ce with only the mutant proofs beside it (1,451 s from e2a48fe beside an ECO) | `.ci/run` |
+| scan chains | 16, within 2% | 16 of 1,251 or 1,252 flops (0.08%), 1 lockup latch, in clock-tree order | `make chain-balance` in `release-2` |
+| scan shift through every chain, final netlist | pass | pass, 16 chains, every flop at its place in the chain-order file | `make netlist-scan` in `release-2` |
+| BIST through the TAP, final netlist | passes clean, flags each macro | pass, 10 of 10 runs, from the TAP map | `make netlist-bist` in `release-2` |
+| no control output unknown after reset | pass | pass | `make netlist-xprop` in `release-2` |
+| SLVT share | at most 25% | 14.40% of 116,732 cells | `make slvt-share` in `release-2` |
+| instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 116,732 placed and routed | `release-2` |
+| starting utilization | 53% | 52.79% (53.17% with taps), 55.70% routed (56.09% with taps) | `make utilization` in `release-2` |
+| die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `release-2` |
+| landing checks | about 20 minutes | 1,058 s, 7 of 7 steps pass, from a clean clone of c25f969 beside the clean-checkout run's ECO (838 s from 81711ce with only the mutant proofs beside it) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
@@ -87,21 +87,17 @@ estimate of 50,000, but the symbol then takes 32,892 cycles against the
 
 ## Release
 
-Release 1.0 is commit 7bbce04. One `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of it made run `release-1`. It is not signed off in
-full: the sign-off command reads SIGNOFF PASS, and the project's `make
-clock-tree` missed the register skew (110.4 ps). The commits after 7bbce04
-up to the ECO's skew step added a testbench run, a report mode and
-records, and changed neither the RTL, the constraints nor the flow.
+Release 1.1 is commit 2610a03, the flow with the ECO's skew step. One
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of it made run
+`release-2` and is signed off in full: SIGNOFF PASS and every own check.
+The hand-off views in `views/` are `route-8`'s, and the sign-off's
+`rebuilt` check found the ones that `make handoff` rebuilt in `release-2`
+equal to them. `signoff run signoff/beam_selector.toml --release` (the
+release bars, with nothing open) was not run.
 
-The ECO's skew step changes the flow. Run `route-8` on it is signed off
-(see Status), and its `--record` wrote `runs/signoff.csv`; the hand-off
-views in `views/` are `route-8`'s (`make handoff`, then `make
-handoff-commit`; the sign-off's `rebuilt` check compared them with the
-ones that `make handoff` had just built). The LEF abstract is unchanged
-from release 1.0; the nine Liberty models changed with the layout. No new
-release is named: a release needs one `make signoff` from a clean checkout,
-which has not been run on this flow.
+Release 1.0 is commit 7bbce04 (run `release-1`). It is not signed off in
+full: the sign-off command reads SIGNOFF PASS, and the project's `make
+clock-tree` missed the register skew (110.4 ps).
 
 ## RTL freeze
 
@@ -137,8 +133,8 @@ read-back checks (models built without the port drives and loads) and the
 test-program files (`make handoff`, `views/`, `test/`); the project's own
 checks, each seen to fail on its bad input (`make netlist-selftest`,
 `layout-selftest`, `handoff-selftest`, `formal-selftest`); one `make
-signoff` from a clean checkout that rebuilds all of it (`release-1`), and
-release 1.0; the register skew, by the ECO's delay buffers on the early
+signoff` from a clean checkout that rebuilds all of it (`release-1`,
+`release-2`), and releases 1.0 and 1.1; the register skew, by the ECO's delay buffers on the early
 clock branches (`route-8`: 85.7 and 87.0 ps against 100 ps). Setup and
 hold are met in every mode and corner (`route-8`); the sample port's
 window, which failed sign-off on 66 endpoints in `route-4`, is met since
@@ -149,11 +145,6 @@ ps in both).
 `signoff/pending` is empty.
 
 Open and not a sign-off item:
-
-- one `make signoff` from a clean checkout of the flow with the ECO's skew
-  step (commit 81711ce or later), which would make `route-8`'s result a
-  release: `route-8` restarted the flow at the ECO from the detailed route
-  that `release-1` had rebuilt, and a clean run takes about 5 hours;
 
 - the instance count, 106,018 synthesized and 116,732 placed and routed
   against the estimate of about 50,000 (`LANES = 1` gives 88,356 cells but
@@ -223,14 +214,14 @@ Open and not a sign-off item:
   time on another register that the repair had not touched, even with the
   last one's net cleared (`runs/route-8.rst`). The ECO's first pass
   therefore still routes the whole design again (80 min in `route-8`).
-  The last hold margin is thin (+1.4 ps against the ECO's guard of 4 ps, on a sample port
-  register);
+  The last hold margin is thin (+1.4 ps against the ECO's guard of 4 ps,
+  on a ring register of the accumulator fed by a row lane);
 - the tree builder's result depends on the thread count, so the flow's
   `FLOW_CORES` of 8 must not change (`runs/cts-3.rst`);
 - the landing checks take 838 s alone (81711ce), within the aim of about
-  20 minutes, but took 1,451 s beside an ECO (e2a48fe): the flow through
-  placement takes 690 to 1,200 s of it at 4 threads, as the machine is
-  loaded.
+  20 minutes, and took 1,058 s (c25f969) and 1,451 s (e2a48fe) beside an
+  ECO: the flow through placement takes 690 to 1,200 s of it at 4
+  threads, as the machine is loaded.
 
 ## Layout of the repository
 
