@@ -178,9 +178,17 @@ cells (8.5%), and ``make clock-groups`` (final SPEF):
    sample port registers    fast       249     269.4     277.8     288.6      19.2       -1.1
    sample port registers    slow       249     428.6     443.2     461.3      32.7       -8.4
 
+Release bars
+------------
+
+``signoff run signoff/beam_selector.toml --release -j 8 --out
+build/signoff/release`` on the same database, after the target::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS beam_selector: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Not run
 -------
 
-``signoff run signoff/beam_selector.toml --release`` (the release bars)
-was not run on this database. ``make port-clock`` and ``make
+``make port-clock`` and ``make
 handoff-check`` were not run again; they were run on ``route-8``.

@@ -79,7 +79,7 @@ run.
 | instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 116,732 placed and routed | `release-2` |
 | starting utilization | 53% | 52.79% (53.17% with taps), 55.70% routed (56.09% with taps) | `make utilization` in `release-2` |
 | die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `release-2` |
-| landing checks | about 20 minutes | 1,058 s, 7 of 7 steps pass, from a clean clone of c25f969 beside the clean-checkout run's ECO (838 s from 81711ce with only the mutant proofs beside it) | `.ci/run` |
+| landing checks | about 20 minutes | 1,254 s, 7 of 7 steps pass, from a clean clone of 79b306b beside a sign-off run (1,058 s from c25f969 beside an ECO (838 s from 81711ce with only the mutant proofs beside it) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
@@ -93,7 +93,9 @@ Release 1.1 is commit 2610a03, the flow with the ECO's skew step. One
 The hand-off views in `views/` are `route-8`'s, and the sign-off's
 `rebuilt` check found the ones that `make handoff` rebuilt in `release-2`
 equal to them. `signoff run signoff/beam_selector.toml --release` (the
-release bars, with nothing open) was not run.
+release bars, with nothing open) on the same database then read SIGNOFF
+PASS with 30 checks passing, `record` among them (19 of 19 figures equal
+to `runs/signoff.csv`).
 
 Release 1.0 is commit 7bbce04 (run `release-1`). It is not signed off in
 full: the sign-off command reads SIGNOFF PASS, and the project's `make
