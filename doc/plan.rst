@@ -402,7 +402,15 @@ power's bits 29:21, are added side by side, and the carry out of the low
 part is held beside the tail and added into bits 40:21 as the group moves
 to the next position. So no carry runs through more than 21 bits in one
 cycle, and a group is whole again long before it returns to the head
-(``S`` is at least 5). The UE, weight and depth of a closing band are taken
+(``S`` is at least 5). Each of the two adds is a carry-select add, split
+at bit 11 of the low part and at the top of the power's bits in the upper
+part, so that the longest carry chain at the tail is 11 bits. The lanes'
+power registers and the ring sit on different branches of the clock tree,
+whose skew between them changes sign from the slow corner to the fast one
+(about 40 ps early at the slow corner and 80 ps late at the fast one in
+release 1.1), and the shorter chains give the paths into the tail the
+setup margin that hold buffers on them, or a ring clocked at the mean,
+cost. The UE, weight and depth of a closing band are taken
 with its last step, and its 60 sums, each made whole, are copied from the
 ring in the next cycle, when every group stands at its own position; the
 register is full from the cycle after that. The copy reads the ring's

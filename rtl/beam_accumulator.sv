@@ -35,6 +35,8 @@ module beam_accumulator #(
   // upper part's own add.
   localparam int LOW_WIDTH = 21;
   localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
+  // Where the low part's carry-select add splits
+  localparam int LOW_SPLIT = 11;
   localparam int BAND_LIMIT = 3276;
 
   typedef enum logic [1:0] {
@@ -119,13 +121,26 @@ module beam_accumulator #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     // The load choice follows the adds, so the UE compare runs beside them.
+    // Each part is a carry-select add, so no carry chain at the tail is longer than 11
+    // bits: the lanes' power registers reach the tail with the margin that the clock
+    // tree's skew between the lanes and the ring needs, on either side.
     for (genvar row = 0; row < 6; row++) begin : g_adder
       logic [29:0]           row_power;
       logic [LOW_WIDTH:0]    low_added;
       logic [HIGH_WIDTH-1:0] high_added;
       assign row_power = power[180*lane+30*row +: 30];
-      assign low_added = {1'b0, ring_head[lane][row][LOW_WIDTH-1:0]} + {1'b0, row_power[LOW_WIDTH-1:0]};
-      assign high_added = ring_head[lane][row][SUM_WIDTH-1:LOW_WIDTH] + HIGH_WIDTH'(row_power[29:LOW_WIDTH]);
+      carry_select_adder #(.WIDTH(LOW_WIDTH + 1), .LOW(LOW_SPLIT)) low_adder (
+        .a        ({1'b0, ring_head[lane][row][LOW_WIDTH-1:0]}),
+        .b        ({1'b0, row_power[LOW_WIDTH-1:0]}),
+        .carry_in (1'b0),
+        .sum      (low_added)
+      );
+      carry_select_adder #(.WIDTH(HIGH_WIDTH), .LOW(30 - LOW_WIDTH)) high_adder (
+        .a        (ring_head[lane][row][SUM_WIDTH-1:LOW_WIDTH]),
+        .b        (HIGH_WIDTH'(row_power[29:LOW_WIDTH])),
+        .carry_in (1'b0),
+        .sum      (high_added)
+      );
       assign tail_next[lane][row] = load ? SUM_WIDTH'(row_power) : {high_added, low_added[LOW_WIDTH-1:0]};
       assign tail_carry_next[lane][row] = !load && low_added[LOW_WIDTH];
     end

@@ -28,3 +28,13 @@ formal-selftest:
 	    python3 tb/formal/mutant_proof.py $$number --expect differs --out $(FORMAL_RUN) || status=1; \
 	done; \
 	exit $$status
+
+# The beam accumulator against its release 1.1 source, LANES=2 and LANES=1. The self-test
+# proves a copy with a wrong add instead and must find the difference.
+.PHONY: formal-accumulator formal-accumulator-selftest
+
+formal-accumulator:
+	python3 tb/formal/accumulator_equiv.py --out $(FORMAL_RUN)
+
+formal-accumulator-selftest:
+	python3 tb/formal/accumulator_equiv.py --selftest --out $(FORMAL_RUN)
