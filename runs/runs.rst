@@ -214,3 +214,26 @@ the router's markers.
      -
      -
      - 56,385
+   * - `rtl-1 <rtl-1.rst>`_
+     - d2a4929
+     - synthesis to global route with the ring tail's carry-select adds
+       and the flow unchanged (tree-stage hold buffers 5,883 against
+       7,044)
+     - -0.6 (global route)
+     - -1.4
+     -
+     -
+     -
+     - 56,385
+   * - `rtl-1f <rtl-1.rst>`_
+     - d2a4929
+     - ``rtl-1``'s placement, tree stage with ``cts-5``'s feed buffers
+       for the lifted ring gates, global route: the lanes' paths into the
+       tail meet (+23.6 ps); 454 top-k and 6 tail low-part endpoints miss
+       (rejected)
+     - -37.4 (global route)
+     - -5,114
+     -
+     -
+     -
+     - 56,385

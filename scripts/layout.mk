@@ -27,7 +27,7 @@ LAYOUT_OPENROAD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_CHECKS)/orfs) \
 	LOG_DIR=$(abspath $(LAYOUT_CHECKS)/logs) NUM_CORES=4 run
 
-.PHONY: chain-balance slvt-share utilization clock-tree layout-selftest units-picture hold-buffers clock-groups hold-causes
+.PHONY: chain-balance slvt-share utilization clock-tree layout-selftest units-picture hold-buffers clock-groups hold-causes clock-plan
 
 chain-balance:
 	python3 scripts/chain_balance.py $(SCAN_DEF) $(CHAIN_DESIGN)
@@ -58,6 +58,12 @@ hold-causes:
 GROUPS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 clock-groups:
 	$(LAYOUT_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups \
+	    LAYOUT_DB=$(abspath $(LAYOUT_ODB)) CLOCK_SPEF=$(abspath $(GROUPS_SPEF))
+
+# The clk tree by group, gate and level, with wire by layer and rule (a report that judges
+# nothing; GROUPS_SPEF= empty reads a tree before routing)
+clock-plan:
+	$(LAYOUT_OPENROAD) RUN_SCRIPT=$(CURDIR)/scripts/clock_plan.tcl RUN_LOG_NAME_STEM=clock_plan \
 	    LAYOUT_DB=$(abspath $(LAYOUT_ODB)) CLOCK_SPEF=$(abspath $(GROUPS_SPEF))
 
 utilization:

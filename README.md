@@ -21,6 +21,14 @@ same run, drawn from its GDS, is `runs/img/routed.png`.
 
 ## Status
 
+Main lies between releases. Release 1.1, commit 2610a03, is the
+signed-off design, and it stays buildable from that commit. Main's RTL
+differs from it in the accumulator's ring tail, whose two adds are now
+carry-select adds (see RTL freeze below), and main has been taken only to
+global route (runs `rtl-1` and `rtl-1f`, `runs/rtl-1.rst`): no layout of
+main has been routed in detail or signed off. The figures below are
+release 1.1's unless a row names a run of main.
+
 Release 1.1 is commit 2610a03 (run `release-2`, `runs/release-2.rst`):
 one `make signoff SIGNOFF_ARGS=--record` on a clean clone of it, on a
 machine that held none of the earlier runs' files, rebuilt synthesis to
@@ -85,6 +93,23 @@ run.
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
 20,000 allowed, so the size estimate is missed by about a factor of two.
 
+## Release 1.2 targets
+
+Release 1.2 is to recover the power and area that the clock tree costs,
+with the function unchanged. None of it is built yet: main has the RTL
+change and two runs to global route, and the tree plan is not written.
+
+| figure | release 1.1 (`release-2`) | release 1.2 target | main |
+|---|---|---|---|
+| hold buffers (`make hold-buffers`) | 9,895, 8.5% of cells | at most 5%, from a budget per class in the tree plan | not routed; 5,883 at the tree stage (`rtl-1`; release 1.1's run: 7,044) |
+| insertion, slow corner (`make clock-tree`) | 543.4 ps | at most 420 ps | not routed |
+| register skew, slow / fast | 85.7 / 87.0 ps | at most 70 ps at each | not routed |
+| clock network power at the workload, typical corner | 26.8 mW (sign-off `pass6`) | at most 24 mW | not routed |
+| total power at the workload | 104.1 mW | lower, and stated | not routed |
+| worst hold, fast corner, every mode | +1.4 ps | at least +4 ps | not routed |
+| worst setup, every mode and corner | +4.9 ps | not negative | -0.6 ps at global route (`rtl-1`) |
+| placed and routed cells | 116,732 | fewer | not routed; 106,370 synthesized (release 1.1: 106,018) |
+
 ## Release
 
 Release 1.1 is commit 2610a03, the flow with the ECO's skew step. One
@@ -113,7 +138,14 @@ missed setup after the clock tree of run `route-2`, which did not shorten
 the path; and the band-sum add is now split across two cycles, the ring
 tail keeping the low part's carry, since sign-off pass2 of `route-3` failed
 setup on it by 71.0 ps (see `runs/route-4.rst`); sign-off pass3 of
-`route-4` finds that add within setup.
+`route-4` finds that add within setup. After release 1.1 the two adds at
+the ring tail became carry-select adds, with no carry chain over 11 bits,
+since the row lanes' paths into the tail carried the hold buffers that
+the tree's skew between lanes and ring needs and, with the ring's clock
+gates brought to the mean, missed setup by 33.7 ps at global route
+(`runs/cts-5.rst`, and `make hold-causes`, which puts most hold buffers
+on the ring). `make formal-accumulator` proves the new accumulator equal
+to release 1.1's for both lane counts.
 
 ## What is closed and what is open
 
@@ -179,7 +211,16 @@ Open and not a sign-off item:
   earlier once the sixteen clock pins left their nets (`runs/cts-5.rst`,
   rejected). The late ring is thus both the hold buffers' cause and the
   lanes' setup margin; fewer hold buffers there need that margin found in
-  the logic first;
+  the logic first. Main's carry-select adds at the ring tail give the
+  lanes' paths into the tail's upper part that margin: with the ring's
+  gates fed at the mean they meet setup at global route with 23.6 ps to
+  spare, where `cts-5` missed by up to 21.6 ps. Global route still
+  missed by 37.4 ps on 470 endpoints, 454 of them on the top-k lists,
+  whose gated branches the feed step does not measure, and 6 on the
+  tail's low part, whose 11-bit chains are still too long for a ring at
+  the mean (`rtl-1f`, `runs/rtl-1.rst`, rejected). With the flow's tree
+  the new RTL needs 5,883 hold buffers at the tree stage against 7,044
+  (`rtl-1`);
 - mutant 96 survives with no better test and no proof. The proof with
   the averager and top-k kept found no invariant in 20 minutes (the
   design specification, Verification), nor did one with the averager
@@ -268,6 +309,8 @@ checkout took 6 h 4 min: 4 h 53 min to GDS, 13 min for the views and
 | `make chain-balance`, `slvt-share`, `utilization`, `clock-tree` | own layout targets on the final database |
 | `make netlist-selftest`, `layout-selftest` | each own check on its bad input |
 | `make formal-mutants`, `formal-selftest` | equivalence proofs of mutants 95 and 100, and of mutant 96 at the averager's pins with the core reset held; the same proof must find mutant 16 (on `clk`), mutant 96 with the core reset free, and mutant 10 and a TAP change with free clocks |
+| `make formal-accumulator`, `formal-accumulator-selftest` | equivalence proof of the accumulator against release 1.1's source (from git, commit 2610a03), at two lanes and one; the self-test proves a copy with a wrong add and must find the difference |
+| `make clock-plan [LAYOUT_ODB=... GROUPS_SPEF=...]` | the clk tree's sinks by group and gate, its gates, its levels with masters, wire by layer and non-default rules, and the insertion at both corners (a report) |
 | `make port-clock [CHECK_ODB=... CHECK_SPEF=...]` | clock arrival and timing at the sample port's input registers, fast and slow corners (a report) |
 | `make hold-buffers [HOLD_ODB=...]` | hold buffers by the cell that starts each chain and the pin it feeds (a report) |
 | `make hold-causes [LAYOUT_ODB=... GROUPS_SPEF=... CAUSE_CORNER=...]` | the hold path into each register behind the hold buffers at one corner, split into skew, hold time and uncertainty, and clock-to-output and logic (a report; with `GROUPS_SPEF=` empty it reads a tree before routing, wires estimated from the placement) |
