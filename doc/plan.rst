@@ -748,6 +748,111 @@ leaf of the sample port so, and read 85.7 ps (slow) and 87.0 ps (fast).
 ``pclk`` and ``tck`` have small trees of their own. Their registers talk to
 ``clk`` only through synchronizers and held data.
 
+Tree plan for release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's tree is the stock builder's with the fixes above after it.
+Its facts, read by ``make clock-plan`` on the routed database of run
+``release-2`` (extracted, slow corner unless named), are where the plan
+starts. The arrival is the mean of each group's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - centre (um)
+     - arrival slow / fast (ps)
+     - against the register mean, slow / fast (ps)
+   * - ungated registers
+     - 8,443
+     - 131.5, 105.2
+     - 444.5 / 274.6
+     - -7.0 / -4.4
+   * - gated registers (55 gates)
+     - 9,456
+     - 168.2, 86.4
+     - 468.4 / 290.3
+     - +16.8 / +11.4
+   * - SRAM clock pins
+     - 9
+     - 134.4, 131.3
+     - 406.6 / 236.2
+     - -45.0 / -42.8
+   * - SRAM read registers
+     - 1,838
+     - 115.1, 83.3
+     - 398.4 / 240.8
+     - -53.2 / -38.1
+   * - sample port registers
+     - 249
+     - 5.0, 110.5
+     - 443.2 / 277.8
+     - -8.4 / -1.1
+
+The tree has 2,168 buffers (919.5 um2), all but 87 of them ``BUFx24``
+(2,069 in LVT), on 14 levels below the ``clk`` pin, and 49,446 um of
+wire, 59% of it on M2 and M3, where the leaf nets mostly run (77 to 98%
+of levels 10, 12 and 13) although the tree's nets start at M4.
+The 55 clock gates (``ICGx1``) stand a median of 6.2 um from their
+registers' centre, but the three ingest gates stand 63 to 68 um from it,
+at x = 72 um with their registers along the west edge. Only 106 nets carry
+the builder's double-spacing rule, and only 2,707 um of wire lies on it.
+Routing moves every group 56 to 69 ps earlier than the tree stage's
+estimate at the slow corner and 26 to 37 ps at the fast one, and the
+sample port registers 11.0 and 8.6 ps earlier than the mean.
+
+The plan for release 1.2 is in steps, each judged at the tree stage on
+the extracted clock and at global route before any detailed route:
+
+- The ring tail's adds have the margin that a ring at the mean needs on
+  the lanes' paths into its upper part (run ``rtl-1f``, +23.6 ps at global
+  route). The low part's 11-bit chains do not yet (-6.5 to -20.1 ps).
+- Each gate stands at its registers' centre, with a clone for a gate
+  whose registers lie apart, and is sized for its load. No gate is lifted
+  onto a net whose delay is estimated as unloaded; each gets a feed of its
+  own, measured after every move.
+- A trunk of its own from the north ``clk`` pin on M6 and M7 with double
+  width and spacing feeds leaf trees of the builder's, clustered by sink
+  density.
+- The ECO keeps the clock nets' wires, bounds its gate delays and clock
+  cell swaps by this plan's skew and the port window, and aims its skew
+  step at 70 ps.
+
+The aims are an insertion of at most 420 ps at the slow corner and a
+register skew of at most 70 ps at both corners. The per-group predictions
+come with the trunk's design and are not made yet. The hold buffers get a
+budget by class, against release 1.1's counts (``make hold-buffers`` and
+``make hold-causes`` on ``route-8``, whose layout ``release-2`` rebuilt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1
+     - budget
+   * - sample port window
+     - about 1,450 to 1,550
+     - 1,450
+   * - scan inputs
+     - 314
+     - 300
+   * - SRAM read registers' lead
+     - about 770
+     - 700
+   * - ring and hand-over copies
+     - most of 3,579 register-launched paths
+     - 500
+   * - the rest of the tree stage's repair
+     - the remainder
+     - 1,500
+   * - the ECO's repair
+     - 2,755
+     - 500
+   * - all, of about 115,000 cells
+     - 9,895 (8.5%)
+     - 4,950 (4.3%), at most 5%
+
 Power grid and drop
 -------------------
 

@@ -97,7 +97,11 @@ estimate of 50,000, but the symbol then takes 32,892 cycles against the
 
 Release 1.2 is to recover the power and area that the clock tree costs,
 with the function unchanged. None of it is built yet: main has the RTL
-change and two runs to global route, and the tree plan is not written.
+change and two runs to global route. The tree plan in the design
+specification (Clock tree, Tree plan for release 1.2) gives release
+1.1's tree by group, gate and level, the steps, the aims and the
+hold-buffer budget by class; its per-group predictions of insertion and
+skew are not made yet, and no planned tree has been built.
 
 | figure | release 1.1 (`release-2`) | release 1.2 target | main |
 |---|---|---|---|
