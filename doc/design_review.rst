@@ -6,7 +6,10 @@ part in it and read only the requirements and the plan. Each finding below
 came with a failing case, and the plan was changed for each. A second
 reading of the plan against the requirements added findings 11 to 13, and
 the reports of the layout runs ``route-4`` to ``route-8`` gave findings 14
-to 21 and 23, which changed the flow or the hand-off views. The last column names the testbench run (``+test=NAME`` of the top-level bench)
+to 21 and 23, which changed the flow or the hand-off views. After release
+1.1 a reading of the clock-tree recovery plan against the released records
+and flow gave findings C1 to C5, and runs ``cts-5`` and ``rtl-1f`` gave
+finding 24, which changed the RTL. The last column names the testbench run (``+test=NAME`` of the top-level bench)
 or the flow run that shows the case.
 
 .. list-table::
@@ -242,3 +245,54 @@ or the flow run that shows the case.
        have room (``flow/eco_skew.tcl``): four buffers, and the skew reads
        85.7 and 87.0 ps.
      - ``make clock-tree`` on run ``route-8``
+   * - C1
+     - A retimed RTL lands in ``rtl/`` while the trial flow settings are
+       off, so a clean checkout of main builds the new RTL under release
+       1.1's tree, which was never signed off.
+     - medium
+     - Release 1.1 stays buildable from commit 2610a03. Once an RTL change
+       lands, main lies between releases and the README says so at its
+       top, with each of main's figures naming its run.
+     - the README's status from commit d2a4929 on
+   * - C2
+     - Trials judged at the tree stage with every clock wire modelled as
+       M5 on the placement: in ``route-8`` branches read as balanced came
+       25 to 45 ps early once routed, which cost 2,755 ECO hold buffers.
+     - high
+     - Route the clock nets at the tree stage and judge trials on their
+       extraction, checked once against ``route-8``'s SPEF.
+     - open: no record yet
+   * - C3
+     - The ECO's first pass clears every signal wire, clock nets included,
+       delays clock gates whose captures miss setup and aims its skew step
+       at 94 ps, so it can rebuild the late ring.
+     - high
+     - The ECO keeps the clock nets' wires, bounds its clock changes by the
+       plan's skew and the port window, and aims at the plan's figure.
+     - open: the ECO is unchanged
+   * - C4
+     - The hold-buffer figure was misread: 75% is of 4,745 register-launched
+       hold paths, not of 9,895 buffers, and about 2,500 buffers serve
+       choices that stay, so a 4% target had no footing.
+     - medium
+     - A target of at most 5%, from a budget per class in the tree plan.
+     - the design specification's tree plan (budget 4,950); ``make
+       hold-buffers`` and ``make hold-causes`` on the release run are open
+   * - C5
+     - A release run that rewrites ``runs/signoff.csv`` and rebuilds the
+       views fails ``rebuilt`` and ``record`` against release 1.1's files.
+     - medium
+     - The views and the CSV are committed from a routed run of the final
+       flow first; a clean-checkout ``make signoff --record`` then
+       rewrites both unchanged, followed by a ``--release`` run.
+     - open: no release run yet
+   * - 24
+     - With the ring's clock gates fed at the register mean (run
+       ``cts-5``), the row lanes' paths into the ring tail missed setup by
+       up to 21.6 ps at global route: they had lived on the ring's
+       lateness, which was also the cause of most hold buffers.
+     - high
+     - The tail's two adds became carry-select adds (commit d2a4929),
+       proved equal to release 1.1's by ``make formal-accumulator``; the
+       same paths then meet with 23.6 ps to spare in run ``rtl-1f``.
+     - runs ``rtl-1`` and ``rtl-1f``
