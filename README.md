@@ -87,7 +87,7 @@ run.
 | instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 116,732 placed and routed | `release-2` |
 | starting utilization | 53% | 52.79% (53.17% with taps), 55.70% routed (56.09% with taps) | `make utilization` in `release-2` |
 | die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `release-2` |
-| landing checks | about 20 minutes | 1,254 s, 7 of 7 steps pass, from a clean clone of 79b306b beside a sign-off run (1,058 s from c25f969 beside an ECO; 838 s from 81711ce with only the mutant proofs beside it) | `.ci/run` |
+| landing checks | about 20 minutes | 1,309 s, 7 of 7 steps pass, from a clean clone of aeae2df (main, with the new RTL); 1,254 s from a clean clone of 79b306b beside a sign-off run (1,058 s from c25f969 beside an ECO; 838 s from 81711ce with only the mutant proofs beside it) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
