@@ -15,6 +15,7 @@
     "rtl/mbist_controller.sv",
     "rtl/power_average.sv",
     "rtl/report_stream.sv",
+    "rtl/reset_seen.sv",
     "rtl/reset_sync.sv",
     "rtl/row_dft6.sv",
     "rtl/row_sram.sv",

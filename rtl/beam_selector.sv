@@ -57,24 +57,17 @@ module beam_selector #(
     .rst_n_out(prst_n)
   );
 
-  reset_sync alive_reset (
-    .clk(clk),
-    .rst_n_in(presetn),
-    .test_mode(test_mode),
-    .rst_n_out(apb_alive)
-  );
-
   // Stream handshake gates
-  // TREADY and TVALID fall at once with their resets. The core reset fans out to every
-  // control flop, so each port gate has a synchronizer of its own that sits at its pins.
-  // It is one stage longer than the core's, so its last stage stays its own even where
-  // synthesis shares the first two.
+  // TREADY and TVALID fall at once with rst_n, the streams' own reset. The core reset
+  // fans out to every control flop, so each port gate has a synchronizer of its own that
+  // sits at its pins. It is one stage longer than the core's, so its last stage stays its
+  // own even where synthesis shares the first two.
   logic ingest_port_n;
   logic report_port_n;
 
   reset_sync #(.STAGES(3)) ingest_port_reset (
     .clk(clk),
-    .rst_n_in(rst_n && presetn),
+    .rst_n_in(rst_n),
     .test_mode(test_mode),
     .rst_n_out(ingest_port_n)
   );
@@ -109,20 +102,27 @@ module beam_selector #(
     .status_word(status_apb)
   );
 
+  // The core keeps the configuration through presetn until the reset value has crossed,
+  // and sees presetn itself only through the crossing's synchronizer (apb_alive).
   cdc_handshake #(
-    .WIDTH(7)
+    .WIDTH(7),
+    .KEEP_ON_SOURCE_RESET(1'b1)
   ) config_crossing (
     .src_clk(pclk),
     .src_rst_n(prst_n),
     .src_data(cfg_word),
     .dst_clk(clk),
-    .dst_rst_n(core_rst_n && apb_alive),
+    .dst_rst_n(core_rst_n),
     .dst_data(cfg_core),
-    .dst_valid(cfg_valid)
+    .dst_valid(cfg_valid),
+    .src_active(apb_alive)
   );
 
+  // A core reset can be as short as 14 ns, against 30 ns for pclk to see the cut request
+  // go, so the core waits 32 cycles before it loads the next status word.
   cdc_handshake #(
-    .WIDTH(32)
+    .WIDTH(32),
+    .SETTLE_CYCLES(32)
   ) status_crossing (
     .src_clk(clk),
     .src_rst_n(core_rst_n),
@@ -130,7 +130,8 @@ module beam_selector #(
     .dst_clk(pclk),
     .dst_rst_n(prst_n),
     .dst_data(status_apb),
-    .dst_valid(status_valid)
+    .dst_valid(status_valid),
+    .src_active()
   );
 
   // Ingest and column module

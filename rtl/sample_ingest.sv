@@ -39,6 +39,7 @@ module sample_ingest (
   logic         pin_valid_q;
   logic [6:0]   pin_config_q;
   logic         tready_q;
+  logic         tready_port_q;
   logic         offered_q;
   logic         pin_beat;
   logic [BEAT-1:0] pin_word;
@@ -51,11 +52,13 @@ module sample_ingest (
     pin_config_q <= {cfg_depth_m1, cfg_weight};
   end
 
+  // The core counts a beat by the register that drives the pin, so the source and the
+  // core see the same TREADY at every edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offered_q <= 1'b0;
     end else begin
-      offered_q <= tready_q && apb_alive;
+      offered_q <= tready_port_q;
     end
   end
 
@@ -193,20 +196,52 @@ module sample_ingest (
   end
 
   // Band configuration
-  logic [3:0] band_weight_q;
-  logic [2:0] band_depth_m1_q;
-  logic       band_begin;
-  logic [3:0] tag_weight;
-  logic [2:0] tag_depth_m1;
+  // A snapshot opens a band where the accumulator will load it: no band open, another
+  // UE, or a band that already holds 3,276 snapshots. Such a snapshot takes the crossed
+  // configuration with its first beat, and the band keeps it only if the snapshot ends
+  // good, since a bad one leaves no trace.
+  localparam int BAND_LIMIT = 3276;
 
-  assign band_begin = first_row && !band_open_q;
-  assign tag_weight = band_begin ? head_weight : band_weight_q;
-  assign tag_depth_m1 = band_begin ? head_depth_m1 : band_depth_m1_q;
+  logic [5:0]  band_ue_q;
+  logic [11:0] band_count_q;
+  logic        band_full_q;
+  logic [3:0]  band_weight_q;
+  logic [2:0]  band_depth_m1_q;
+  logic        opening_q;
+  logic [3:0]  snapshot_weight_q;
+  logic [2:0]  snapshot_depth_m1_q;
+  logic        opens_band;
+  logic        band_step;
+  logic [3:0]  tag_weight;
+  logic [2:0]  tag_depth_m1;
+
+  assign opens_band = !band_open_q || head_user[5:0] != band_ue_q || band_full_q;
+  assign tag_weight = !first_row ? snapshot_weight_q
+                    : opens_band ? head_weight : band_weight_q;
+  assign tag_depth_m1 = !first_row ? snapshot_depth_m1_q
+                      : opens_band ? head_depth_m1 : band_depth_m1_q;
+  assign band_step = forward && good_end;
 
   always_ff @(posedge clk) begin
-    if (forward && band_begin) begin
-      band_weight_q <= head_weight;
-      band_depth_m1_q <= head_depth_m1;
+    if (forward && first_row) begin
+      opening_q <= opens_band;
+      snapshot_weight_q <= tag_weight;
+      snapshot_depth_m1_q <= tag_depth_m1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (band_step) begin
+      band_weight_q <= snapshot_weight_q;
+      band_depth_m1_q <= snapshot_depth_m1_q;
+      if (opening_q) begin
+        band_ue_q <= head_user[5:0];
+        band_count_q <= 12'd1;
+        band_full_q <= 1'b0;
+      end else begin
+        band_count_q <= band_count_q + 12'd1;
+        band_full_q <= band_count_q == 12'(BAND_LIMIT - 1);
+      end
     end
   end
 
@@ -286,7 +321,7 @@ module sample_ingest (
 
   assign space = skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !tready_q);
   assign hold_open = !hold_request || (!tready_q && in_snapshot_next);
-  assign tready_next = cfg_valid && !store_full && space && hold_open;
+  assign tready_next = cfg_valid && apb_alive && !store_full && space && hold_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,11 +332,10 @@ module sample_ingest (
   end
 
   // TREADY register at the pin
-  // A copy of tready_q that no other logic reads, cleared at once by the port's own
-  // reset copy, so that synthesis cannot share its output gate with the ingest control
-  // and the pin is one flop away from the register.
-  logic tready_port_q;
-
+  // A copy of tready_q that only offered_q reads, cleared at once by the port's own copy
+  // of rst_n, so that synthesis cannot share its output gate with the ingest control and
+  // the pin is one flop away from the register. presetn reaches it only through
+  // apb_alive, at a clock edge.
   always_ff @(posedge clk or negedge port_enable) begin
     if (!port_enable) begin
       tready_port_q <= 1'b0;

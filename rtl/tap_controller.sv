@@ -1,7 +1,7 @@
 // IEEE 1149.1 test access port with a 4-bit instruction register. Besides
 // IDCODE and BYPASS it has BIST_CTRL, whose one bit is the BIST run bit, and
-// BIST_STATUS, which captures the result held in the core clock domain. Apart
-// from the done synchronizer, every flip-flop is reset directly by trst_n, so
+// BIST_STATUS, which reads a TCK-side copy of the result held in the core clock
+// domain. Apart from the done synchronizer, every flip-flop is reset directly by trst_n, so
 // the first TCK edge after its release already moves the state machine. TDO
 // and the BIST_CTRL update register change on the falling edge.
 module tap_controller (
@@ -125,14 +125,36 @@ module tap_controller (
     end
   end
 
-  assign status_ready = done_seen && !start_pending;
+  // Status copy
+  // The copy is taken at the first edge that sees done, and is offered only once the
+  // synchronized done has stayed high for two edges after it. A reset of the core clears
+  // done and the status at one clk edge, so a copy that overlapped the clear is never
+  // shown, and a capture returns the status from before the reset whole, or zero.
+  logic [1:0]  status_age_q;
+  logic [10:0] status_copy_q;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_age_q <= '0;
+      status_copy_q <= '0;
+    end else if (!done_seen) begin
+      status_age_q <= '0;
+    end else if (status_age_q != 2'd3) begin
+      status_age_q <= status_age_q + 2'd1;
+      if (status_age_q == 2'd0) begin
+        status_copy_q <= {bist_fail_mask, bist_fail, bist_pass};
+      end
+    end
+  end
+
+  assign status_ready = done_seen && status_age_q == 2'd3 && !start_pending;
 
   // Data registers share one shift register of the selected length
   always_comb begin
     case (instruction)
       IDCODE: capture_value = IDCODE_VALUE;
       BIST_CTRL: capture_value = {31'd0, run_bit};
-      BIST_STATUS: capture_value = status_ready ? {20'd0, bist_fail_mask, bist_fail, bist_pass, 1'b1} : '0;
+      BIST_STATUS: capture_value = status_ready ? {20'd0, status_copy_q, 1'b1} : '0;
       default: capture_value = '0;
     endcase
   end

@@ -22,9 +22,9 @@ reason = "rst_n and presetn assert at once and are released through reset_sync c
 # Synthesis merges core_reset into the first two stages of report_port_reset, so the
 # core reset leaves from report_port_reset.second_stage in the netlist.
 [[crossing]]
-scheme = "reset"
-from = ["report_port_reset.second_stage", "alive_reset.last_stage", "apb_reset.last_stage"]
-reason = "Each end of a cdc_handshake takes the far side's synchronized reset through a reset_sync of its own, so both ends enter reset together and leave it on their own clock."
+scheme = "synchroniser"
+from = ["report_port_reset.second_stage", "apb_reset.last_stage"]
+reason = "Each end of a cdc_handshake takes the far side's synchronized reset as a level through a reset_seen, two flip-flops of its own clock cleared by its own reset, so the far reset reaches every flip-flop of that end at one clock edge."
 
 # Handshake request and acknowledge
 [[crossing]]
@@ -49,8 +49,8 @@ reason = "The BIST run bit enters clk and the BIST done level enters tck, each t
 [[crossing]]
 scheme = "qualified"
 from = ["bist.bist_pass", "bist.bist_fail", "bist.bist_fail_mask"]
-to = ["tap.data_shift"]
-reason = "Pass, fail and the failing-macro mask change only on the clk edges that set or clear done, and the TAP captures them only while the synchronized done is high and no start is pending."
+to = ["tap.status_copy_q"]
+reason = "Pass, fail and the failing-macro mask change only on the clk edges that set or clear done. The TAP copies them at the first tck edge that sees the synchronized done, and shows the copy only once that done has stayed high for two more edges, so a copy that overlapped a clear is never read."
 
 # Reserved sample bits
 [[allow]]
