@@ -283,9 +283,10 @@ def config_fields(config):
 class Block:
     """Beat-level model of the block from core reset.
 
-    configs is the CONFIG value of each band in band order, or one value for
-    every band. bist_after holds the framed snapshot indices during which BIST
-    is requested; every UE's average is invalid after that snapshot.
+    configs is the CONFIG value of each band in band order, dropped bands
+    included, or one value for every band. bist_after holds the framed
+    snapshot indices during which BIST is requested; every UE's average is
+    invalid after that snapshot.
     """
 
     def __init__(self, configs=0x704, bist_after=()):
@@ -300,7 +301,6 @@ class Block:
         self.dropping = False
         self.framed_snapshots = 0
         self.good_snapshots = 0
-        self.band_pending = True
         self.band_index = 0
         self.band_config = None
         self.framing_errors = 0
@@ -364,25 +364,18 @@ class Block:
         ue = tuser & 0x3F
         eob = (tuser >> 6) & 1
         self.good_snapshots += 1
-
-        if self.band_pending:
-            self.band_config = self.next_config()
-            self.band_index += 1
-            self.band_pending = False
-        if eob:
-            self.band_pending = True
-
         powers = beam_powers([unpack_samples(tdata) for tdata in rows])
 
-        # accumulator
-        if self.open_ue is None:
-            self.sums = powers
-            self.open_count = 1
-        elif self.open_ue == ue and self.open_count < MAX_BAND_SNAPSHOTS:
+        # Another UE or a 3,277th snapshot drops the open band and starts a
+        # new one, which takes the next configuration like any other band.
+        if self.open_ue == ue and self.open_count < MAX_BAND_SNAPSHOTS:
             self.sums = [total + power for total, power in zip(self.sums, powers)]
             self.open_count += 1
         else:
-            self.framing_errors += 1
+            if self.open_ue is not None:
+                self.framing_errors += 1
+            self.band_config = self.next_config()
+            self.band_index += 1
             self.sums = powers
             self.open_count = 1
         self.open_ue = ue

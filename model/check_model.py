@@ -206,14 +206,20 @@ expect(beats[0][1] == (0x01 << 56) | (45 << 48) | (0 << 40) | (59 << 32) | 0x1FF
 expect(beats[2][1] == (0x01 << 56) | (45 << 48) | (2 << 40) | (31 << 32) | 0x0ABCDE, "report beat 2 layout")
 
 # framing rules on a small stream
-def snapshot_beats(ue, eob, count=6, tlast_at=6, user_change=None):
+def snapshot_beats(ue, eob, count=6, tlast_at=6, user_change=None, level=1):
     beats = []
     for beat in range(count):
         user = ue | (eob << 6)
         if user_change is not None and beat >= user_change:
             user ^= 1
-        beats.append((model.pack_samples([(beat + 1, -beat)] * 10), user, int(beat + 1 == tlast_at)))
+        samples = [(level * (beat + 1), -level * beat)] * 10
+        beats.append((model.pack_samples(samples), user, int(beat + 1 == tlast_at)))
     return beats
+
+
+def snapshot_powers(level):
+    rows = [model.unpack_samples(tdata) for tdata, _, _ in snapshot_beats(0, 0, level=level)]
+    return model.beam_powers(rows)
 
 
 stream = []
@@ -224,14 +230,65 @@ stream += snapshot_beats(3, 1, user_change=1)
 stream += snapshot_beats(3, 1)
 stream += snapshot_beats(4, 0)
 stream += snapshot_beats(5, 1)
-block = model.Block(configs=[0x704, 0x000]).run(stream)
+block = model.Block(configs=[0x704, 0x000, 0x102]).run(stream)
 expect(block.framing_errors == 4, f"framing errors {block.framing_errors}, expected 4")
 expect(block.good_snapshots == 4, f"good snapshots {block.good_snapshots}, expected 4")
-expect(block.band_index == 2, f"bands started {block.band_index}, expected 2")
+expect(block.band_index == 3, f"bands started {block.band_index}, expected 3")
 expect([result["ue"] for result in block.band_results] == [3, 5], "reported UEs")
-expect(len(block.reports) == 9, f"report beats {len(block.reports)}, expected 9")
+expect([result["depth_m1"] for result in block.band_results] == [7, 1], "report depths")
+expect(len(block.reports) == 10, f"report beats {len(block.reports)}, expected 10")
 expect(block.framed_snapshots == 7, f"framed snapshots {block.framed_snapshots}, expected 7")
 print("Block: framing rules on a short stream")
+
+
+def expect_band(block, band, ue, config, what):
+    weight, depth_m1 = model.config_fields(config)
+    result = block.band_results[band] if band < len(block.band_results) else {}
+    found = (result.get("ue"), result.get("weight"), result.get("depth_m1"))
+    expect(found == (ue, weight, depth_m1),
+           f"{what}: band {band} reports (UE, weight, depth - 1) {found}, expected {(ue, weight, depth_m1)}")
+
+
+# UE 4 in the middle of a UE 3 band opens a band of its own
+stream = snapshot_beats(4, 1)
+stream += snapshot_beats(3, 0)
+stream += snapshot_beats(4, 0, count=3, tlast_at=3)
+stream += snapshot_beats(4, 1, level=40)
+block = model.Block(configs=[0x704, 0x102, 0x607]).run(stream)
+expect(block.band_index == 3, f"UE change: bands started {block.band_index}, expected 3")
+expect(block.framing_errors == 2, f"UE change: framing errors {block.framing_errors}, expected 2")
+expect_band(block, 0, 4, 0x704, "UE change")
+expect_band(block, 1, 4, 0x607, "UE change")
+expect(len(block.reports) == 15, f"UE change: report beats {len(block.reports)}, expected 15")
+
+first = block.band_results[0]["sums"]
+loaded = [model.average_update(0, total, 4, False) for total in first]
+powers = snapshot_powers(40)
+expected = [model.average_update(stored, power, 7, True) for stored, power in zip(loaded, powers)]
+expect(expected != [model.average_update(stored, power, 2, True) for stored, power in zip(loaded, powers)],
+       "UE change: weights 7 and 2 give the same average")
+expect(block.averages[4] == expected, "UE change: UE 4 average not updated at weight 7")
+
+# A bad snapshot of another UE starts no band
+stream = snapshot_beats(3, 0)
+stream += snapshot_beats(4, 0, count=3, tlast_at=3)
+stream += snapshot_beats(4, 1, user_change=2)
+stream += snapshot_beats(3, 1)
+block = model.Block(configs=[0x102, 0x607]).run(stream)
+expect(block.band_index == 1, f"bad snapshot: bands started {block.band_index}, expected 1")
+expect(block.framing_errors == 2, f"bad snapshot: framing errors {block.framing_errors}, expected 2")
+expect_band(block, 0, 3, 0x102, "bad snapshot")
+expect(block.band_results[0]["sums"] == [2 * power for power in snapshot_powers(1)], "bad snapshot: band sums")
+
+# The 3,277th snapshot opens a band with the next configuration
+stream = snapshot_beats(3, 0) * model.MAX_BAND_SNAPSHOTS + snapshot_beats(3, 1, level=40)
+block = model.Block(configs=[0x102, 0x607]).run(stream)
+expect(block.band_index == 2, f"3,277th snapshot: bands started {block.band_index}, expected 2")
+expect(block.framing_errors == 1, f"3,277th snapshot: framing errors {block.framing_errors}, expected 1")
+expect_band(block, 0, 3, 0x607, "3,277th snapshot")
+expect(block.band_results[0]["sums"] == snapshot_powers(40), "3,277th snapshot: band sums")
+expect(len(block.reports) == 7, f"3,277th snapshot: report beats {len(block.reports)}, expected 7")
+print("Block: bands opened by a UE change or a 3,277th snapshot take the next configuration")
 
 # word packing
 for _ in range(200):
