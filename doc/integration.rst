@@ -418,8 +418,9 @@ Resets
      - ``reset_sync``, two ``clk`` edges
    * - ``presetn``
      - 4 ``pclk`` cycles (40 ns)
-     - ``pclk``, and ``clk`` for its copy in the core
-     - ``reset_sync`` in ``pclk`` and in ``clk``
+     - ``pclk``, and ``clk`` for the core to see it
+     - ``reset_sync`` in ``pclk``; the core sees it through two ``clk``
+       flops, at a clock edge
    * - ``trst_n``
      - 10 ns
      - none
@@ -433,10 +434,16 @@ up and released in any order, or pulsed one at a time in operation. The
 testbench runs each alone in mid-traffic and all three together
 (``reset_core``, ``reset_apb``, ``reset_tap``, ``reset_all``, 17 of 17
 items in sign-off ``pass6``). ``clk`` and ``pclk`` must run during their
-resets, since the control flip-flops take them synchronously. After
-``rst_n``, and while and after ``presetn``, ``s_axis_tready`` stays low
-until the configuration has crossed from APB, at most 6 ``pclk`` and 6
-``clk`` cycles. ``tap_tms`` must be high while ``trst_n`` rises.
+resets, since the control flip-flops take them synchronously. Where logic
+that stays out of reset reads another domain's reset, it takes it through
+two flops of its own clock, so that it acts at a clock edge. Only ``rst_n``
+drops ``s_axis_tready`` at once. For ``presetn`` it falls at one of the
+first four rising ``clk`` edges after the assertion, the beats taken up to
+that edge go on as usual, and a band that starts at one of them runs the
+old or the reset configuration. After ``rst_n``, and after ``presetn``,
+``s_axis_tready`` stays low until the configuration has crossed from APB,
+at most 6 ``pclk`` and 6 ``clk`` cycles. ``tap_tms`` must be high while
+``trst_n`` rises.
 
 In ``test_mode`` the reset synchronizers pass their pins straight through,
 so the tester drives the resets directly and holds them steady while it

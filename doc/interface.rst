@@ -165,12 +165,13 @@ and TUSER the same on all six. Column ``c`` of a row has I in bits
 run of snapshots of one UE up to and including the one with end of band set.
 A band holds 1 to 3,276 snapshots.
 
-TREADY is registered and low while:
+TREADY is registered and changes only after a rising ``clk`` edge, with one
+exception: ``rst_n`` drops it at once. It is low while:
 
-- ``rst_n`` is asserted (it falls at once, with no clock edge), and after
-  ``rst_n`` until the configuration has crossed from APB;
-- ``presetn`` is asserted, and after it until the reset configuration has
-  crossed;
+- ``rst_n`` is asserted, and after ``rst_n`` until the configuration has
+  crossed from APB;
+- ``presetn`` is asserted, from one of the first four rising ``clk`` edges
+  after it asserts, and after it until the reset configuration has crossed;
 - all 64 snapshot slots are taken;
 - BIST is pending or running, from the beat after the TLAST of the snapshot
   in progress (at once between snapshots) until BIST has finished.
@@ -269,8 +270,9 @@ PRDATA zero and change nothing, as does a write to a read-only register.
      - STATUS
      - RO
      - 0
-     - bits 15:0 BANDS, reports sent (wraps); bits 31:16 FRAMING, framing
-       errors (holds at 0xFFFF); both cleared by ``rst_n``
+     - bits 15:0 BANDS, reports whose last beat the host has taken (wraps);
+       bits 31:16 FRAMING, framing errors (holds at 0xFFFF); both cleared by
+       ``rst_n``
 
 STATUS is a copy that the core sends continuously, so it lags the core by
 up to 200 ns. After ``presetn`` it reads zero until the next copy has
@@ -286,9 +288,10 @@ across ``presetn`` and BIST.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. It resets to
-Test-Logic-Reset and IDCODE on ``trst_n`` (asserted and released
-asynchronously) or on five TCK edges with TMS high. The instruction register
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It resets on
+``trst_n`` (asserted and released asynchronously) or on five TCK edges with
+TMS high. Test-Logic-Reset, whether reached by ``trst_n`` or by TMS, selects
+IDCODE and lowers the run bit. The instruction register
 captures ``0001``. TDI is sampled on the rising edge and TDO changes on the
 falling edge; TDO is low outside Shift-IR and Shift-DR. Bits shift least
 significant first.
@@ -324,16 +327,11 @@ for ``i`` = 6 to 8. After BIST every UE's average is invalid, so each UE's
 next band loads its average directly; a band left open when BIST started
 continues.
 
-A BIST_STATUS capture within two TCK cycles after ``rst_n`` asserts can read
-the status while the core clears it, so a mix of the old status and zeros.
-Read the status again after a core reset.
-
-The same holds for a run bit that rises while a run is ending, before TCK has
-seen that run's done. The core can then start a second run after the TAP has
-already taken the start as seen, and a capture in the first two TCK cycles
-after that start reads done with pass and fail clear (0x001). This needs TCK
-stopped or far slower than ``clk`` across the second run. Raise the run bit
-only after BIST_STATUS has shown done, and poll until done with pass or fail.
+Raise the run bit only after BIST_STATUS has shown done, and poll until done
+with pass or fail. A run bit that rises while a run is ending, before TCK has
+seen that run's done, can start a second run after the TAP has already taken
+the start as seen. If TCK is then stopped or far slower than ``clk`` across
+the second run, a capture during it can still show the first run's status.
 
 Resets
 ------
@@ -355,9 +353,12 @@ Resets
    * - ``presetn``
      - 4 ``pclk`` cycles
      - returns CONFIG to its reset value. PREADY is low while it is
-       asserted. TREADY is low while it is asserted and until the reset
-       configuration has reached the core; a band in progress keeps its
-       configuration. Reports and BIST go on.
+       asserted. TREADY falls at one of the first four rising ``clk`` edges
+       after ``presetn`` asserts, and stays low until the reset configuration
+       has reached the core. The beats taken up to that edge go on as usual,
+       and a band that starts at one of them runs the old or the reset
+       configuration. A band in progress keeps its configuration. Reports and
+       BIST go on.
    * - ``trst_n``
      - 10 ns
      - returns the TAP to Test-Logic-Reset with IDCODE selected and the run

@@ -328,10 +328,14 @@ exactly six beats and TUSER is the same on all six. At a sixth beat without
 TLAST the snapshot is aborted there, and the beats after it are dropped up to
 and including the next TLAST. Each bad snapshot counts one framing error.
 
-The ingest keeps the band's configuration. At the first beat of a snapshot
-that begins a band (the first after reset, or after a good snapshot with end
-of band), it takes the configuration that has crossed from APB, and every
-snapshot of the band carries it in its tag.
+The ingest keeps the open band's configuration, UE and snapshot count. A
+snapshot opens a band when no band is open, when its UE differs from the open
+band's, or when the open band already holds 3,276 snapshots, which is where
+the accumulator loads rather than adds. At the first beat of such a snapshot
+the ingest takes the configuration that has crossed from APB, and the band
+keeps it only if the snapshot is good. A bad snapshot leaves the open band's
+configuration, UE and count as they were. Every snapshot of a band carries
+the band's configuration in its tag.
 
 ``column_dft10`` has ``in_valid``, ``in_data[239:0]`` in the input-map order
 above, ``in_side[SIDE-1:0]``, and returns ``out_valid``, ``out_data[239:0]``
@@ -459,24 +463,49 @@ Clocks, resets and modes
 
 The three clocks are asynchronous. ``rst_n`` and ``presetn`` pass through a
 ``reset_sync`` in their own domain, which asserts at once and releases after
-two edges, and a third ``reset_sync`` brings ``presetn`` into ``clk`` so that
-the core sees an APB reset at once. The TAP's flip-flops are reset directly
-by ``trst_n``. In ``test_mode`` each ``reset_sync`` passes its reset pin
-straight through, so the tester controls the resets in capture.
+two edges. The TAP's flip-flops are reset directly by ``trst_n``. In
+``test_mode`` each ``reset_sync`` passes its reset pin straight through, so
+the tester controls the resets in capture.
+
+A reset of one domain must never reach logic of another domain that stays
+out of reset between that logic's clock edges. If it did, some flip-flops
+of a word would see it at an edge and others not. Only the ports' own reset
+acts at once: ``rst_n`` drops TREADY and TVALID with no clock edge. Every
+other crossing reset goes through ``reset_seen``, two flip-flops of the
+reading domain that are cleared by that domain's own reset.
 
 Crossings use ``cdc_handshake``, a four-phase handshake with held data whose
 sender starts a new transfer as soon as the last has finished, so the
-receiver always holds a recent copy and a reset of either side alone cannot
-make a spurious transfer. The configuration crosses from ``pclk`` to ``clk``
-(7 bits) and the status from ``clk`` to ``pclk`` (32 bits). A full round
-takes at most 6 ``pclk`` and 6 ``clk`` cycles.
+receiver always holds a recent copy. Each end sees the other's reset through
+a ``reset_seen`` and then drops its side of the handshake. The hold register
+stays still while the link is down, so a request cut short by the sender's
+reset is still taken whole if the receiver takes it before it sees the reset.
+The configuration crosses from ``pclk`` to ``clk`` (7 bits) and the status
+from ``clk`` to ``pclk`` (32 bits). A full round takes at most 6 ``pclk`` and
+6 ``clk`` cycles.
+
+The configuration's receiver keeps its word through ``presetn`` until the
+reset value has crossed, and only lowers its valid flag, so a band never
+takes a cleared configuration. The synchronized ``presetn`` from the same
+receiver also closes TREADY, at one of the first four ``clk`` edges after
+the assertion. The core takes each beat by the register that drives the
+TREADY pin, so the source and the core agree on every beat. The status's
+receiver clears its word when it sees the core reset, at a ``pclk`` edge, so
+a STATUS read returns the old word whole or zero. A core reset can be as
+short as 14.2 ns, while ``pclk`` needs up to three periods to see a request
+go, so the status sender waits 32 ``clk`` cycles after a reset before its
+next load.
 
 BIST start is the run bit of a TAP data register, synchronized into ``clk``
 with no reset and acted on at its rising edge. The edge detector is loaded
 from the synchronized level while ``rst_n`` is asserted, so a reset can only
 lower it. The BIST status stays held in ``clk`` from the end of a run until
-the next start; ``done`` is synchronized into ``tck`` and qualifies the
-capture of the rest.
+the next start or a core reset. ``done`` is synchronized into ``tck``, and the
+TAP copies pass, fail and the mask at the first ``tck`` edge that sees it.
+BIST_STATUS shows that copy once the synchronized ``done`` has stayed high
+for two more edges. A core reset clears ``done`` and the status at one
+``clk`` edge, so a copy taken across that edge is never shown, and a capture
+returns the old status whole or zero.
 
 .. list-table::
    :header-rows: 1
@@ -493,9 +522,10 @@ capture of the rest.
      - mission paths
    * - ``shift``
      - 10 ns
+     - free
      - 1
-     - 1
-     - chains and lockup latches, hold at the macros
+     - chains and lockup latches, ``scan_en`` to every scan flip-flop and
+       clock gate, hold at the macros
    * - ``capture``
      - 888.9 ps
      - 0
