@@ -1,4 +1,4 @@
-// Testbench of cdc_handshake with random clock ratios and resets of each side
+// Testbench of cdc_handshake at both KEEP_ON_SOURCE_RESET settings, with random clock ratios and resets
 `timescale 1ps/1ps
 
 module cdc_handshake_tb;
@@ -8,7 +8,11 @@ module cdc_handshake_tb;
   localparam int OFFSETS = 4;
 
   int trials = 40;
-  int length_percent = 101;
+  // Shortest resets, in periods of the other side's clock: a sender reset must last three
+  // receiver periods when the crossing has no settle time, a receiver reset two sender
+  // periods
+  int sender_length_percent = 301;
+  int receiver_length_percent = 201;
   int resets_per_trial = 60;
   int errors = 0;
   int max_errors = 30;
@@ -59,6 +63,10 @@ module cdc_handshake_tb;
   logic [WIDTH-1:0] src_data = '0;
   logic [WIDTH-1:0] dst_data;
   logic             dst_valid;
+  logic             src_active;
+  logic [WIDTH-1:0] kept_data;
+  logic             kept_valid;
+  logic             kept_src_active;
 
   cdc_handshake #(
     .WIDTH(WIDTH)
@@ -69,7 +77,24 @@ module cdc_handshake_tb;
     .dst_clk(dst_clk),
     .dst_rst_n(dst_rst_n),
     .dst_data(dst_data),
-    .dst_valid(dst_valid)
+    .dst_valid(dst_valid),
+    .src_active(src_active)
+  );
+
+  // Second copy that keeps its data through a reset of the sender alone. Both copies
+  // see the same stimulus, so their handshakes run in step.
+  cdc_handshake #(
+    .WIDTH(WIDTH),
+    .KEEP_ON_SOURCE_RESET(1'b1)
+  ) keeper (
+    .src_clk(src_clk),
+    .src_rst_n(src_rst_n),
+    .src_data(src_data),
+    .dst_clk(dst_clk),
+    .dst_rst_n(dst_rst_n),
+    .dst_data(kept_data),
+    .dst_valid(kept_valid),
+    .src_active(kept_src_active)
   );
 
   task automatic fail(input string message);
@@ -102,15 +127,19 @@ module cdc_handshake_tb;
     present_until.push_back(1.0e30);
   end
 
+  task automatic next_word();
+    present_until[current_index] = $realtime;
+    src_data = fresh_value();
+    current_index++;
+    index_of[src_data] = current_index;
+    present_from.push_back($realtime);
+    present_until.push_back(1.0e30);
+    data_since = $realtime;
+  endtask
+
   always @(negedge src_clk) begin
     if ($urandom_range(change_every - 1) == 0) begin
-      present_until[current_index] = $realtime;
-      src_data = fresh_value();
-      current_index++;
-      index_of[src_data] = current_index;
-      present_from.push_back($realtime);
-      present_until.push_back(1.0e30);
-      data_since = $realtime;
+      next_word();
     end
   end
 
@@ -153,9 +182,14 @@ module cdc_handshake_tb;
   real     worst_delivery = 0.0;
   logic [WIDTH-1:0] captured_value;
 
+  int cut_short_captures = 0;
+
   always @(posedge dst_clk) begin
     if (dut.dst_link_n && dut.req_seen && !dut.ack) begin
       captures++;
+      if (!src_rst_n) begin
+        cut_short_captures++;
+      end
       captured_at = $realtime;
       captured_value = dut.hold;
       if ($realtime - hold_changed < dst_period) begin
@@ -192,25 +226,137 @@ module cdc_handshake_tb;
     end
   end
 
-  // Outputs: zero while not valid, the last captured word while valid, and
-  // cleared by the first receiver edge of any reset.
-  realtime previous_dst_edge = 0;
+  // Receiver view of the resets
+  // The receiver's own reset acts at the next receiver edge, and the sender's through
+  // src_active, two receiver edges after src_rst_n. A reset pin that moves exactly at a
+  // receiver edge leaves that edge undecided, so it is skipped.
+  realtime dst_edge = 0;
+  realtime dst_reset_fell = -1.0;
+  realtime src_reset_moved = -1.0;
+  logic    src_level_at_edge;
 
-  // The random start state holds until the first edges of the reset
   always @(posedge dst_clk) begin
+    dst_edge = $realtime;
+    src_level_at_edge = src_rst_n;
+  end
+
+  always @(negedge dst_rst_n) begin
+    dst_reset_fell = $realtime;
+  end
+
+  always @(src_rst_n) begin
+    src_reset_moved = $realtime;
+  end
+
+  // Two flops of the receiver clock, cleared at once by the receiver's reset
+  logic    model_first = 1'b0;
+  logic    model_active = 1'b0;
+  bit      model_first_unsure = 1'b1;
+  bit      model_active_unsure = 1'b1;
+  realtime previous_check = 0;
+  logic    reset_at_check = 1'b0;
+  logic    active_at_check = 1'b0;
+  logic [WIDTH-1:0] kept_expected = '0;
+  int      kept_through_sender = 0;
+  int      cleared_for_sender = 0;
+  int      undecided_edges = 0;
+
+  // Outputs: the plain copy is zero while not valid and the last captured word while
+  // valid. The kept copy follows it while valid, holds its word through a sender reset
+  // and is zero only after its own reset.
+  always @(posedge dst_clk) begin
+    realtime edge_time;
+    bit own_reset;
+    bit undecided;
     #2;
+    edge_time = $realtime - 2;
+    own_reset = !reset_at_check || ((dst_reset_fell >= previous_check) && (dst_reset_fell < edge_time));
+    undecided = (dst_reset_fell == edge_time);
+
+    // src_active against the model
+    if (!reset_at_check || (dst_reset_fell >= previous_check) || !dst_rst_n) begin
+      model_first = 1'b0;
+      model_active = 1'b0;
+      model_first_unsure = 1'b0;
+      model_active_unsure = 1'b0;
+    end else begin
+      model_active = model_first;
+      model_active_unsure = model_first_unsure;
+      model_first = src_level_at_edge;
+      model_first_unsure = (src_reset_moved == edge_time);
+    end
+
     if ($realtime >= 10000) begin
+      if (!model_active_unsure && (src_active !== model_active)) begin
+        fail($sformatf("src_active %b, expected %b two receiver edges after src_rst_n", src_active, model_active));
+      end
+      if (kept_src_active !== src_active) begin
+        fail("src_active differs between the two copies");
+      end
+      if (kept_valid !== dst_valid) begin
+        fail("dst_valid differs between the two copies");
+      end
+
       if (!dst_valid && (dst_data != '0)) begin
         fail("dst_data not zero while dst_valid is low");
       end
       if (dst_valid && (dst_data !== captured_value)) begin
         fail("dst_data is not the last captured word");
       end
-      if (any_pin_low && (reset_asserted < previous_dst_edge) && dst_valid) begin
-        fail("dst_valid high during a reset");
+
+      if (undecided) begin
+        undecided_edges++;
+        kept_expected = kept_data;
+      end else if (own_reset) begin
+        if (dst_valid || kept_valid) begin
+          fail("dst_valid high after the receiver's own reset");
+        end
+        if (kept_data != '0) begin
+          fail("kept dst_data not cleared by the receiver's own reset");
+        end
+        kept_expected = '0;
+      end else if (!active_at_check) begin
+        if (dst_valid || kept_valid) begin
+          fail("dst_valid high after the receiver saw the sender's reset");
+        end
+        if (dst_data != '0) begin
+          fail("dst_data not cleared at the receiver edge after src_active fell");
+        end
+        if (kept_data !== kept_expected) begin
+          fail($sformatf("kept dst_data %h during a sender reset, expected %h", kept_data, kept_expected));
+        end
+        if (kept_expected != '0) begin
+          kept_through_sender++;
+        end
+        if (dst_data == '0 && kept_expected != '0) begin
+          cleared_for_sender++;
+        end
+      end else begin
+        if (dst_valid) begin
+          kept_expected = dst_data;
+        end
+        if (kept_data !== kept_expected) begin
+          fail($sformatf("kept dst_data %h, expected %h", kept_data, kept_expected));
+        end
       end
     end
-    previous_dst_edge = $realtime - 2;
+    previous_check = $realtime;
+    reset_at_check = dst_rst_n;
+    active_at_check = src_active;
+  end
+
+  // Receiver outputs change only at receiver edges, and src_active also when the
+  // receiver's own reset clears it
+  always @(dst_data or dst_valid or kept_data or kept_valid) begin
+    if (($realtime >= 10000) && ($realtime != dst_edge)) begin
+      fail("receiver output changed between receiver edges");
+    end
+  end
+
+  always @(src_active or kept_src_active) begin
+    if (($realtime >= 10000) && ($realtime != dst_edge) && dst_rst_n) begin
+      fail("src_active changed between receiver edges");
+    end
   end
 
   // Liveness: with both sides out of reset and src_data steady, the receiver
@@ -220,7 +366,7 @@ module cdc_handshake_tb;
   always @(posedge dst_clk) begin
     settle_bound = 16.0 * (src_period + dst_period);
     if (!any_pin_low && ($realtime - reset_released > settle_bound) && ($realtime - data_since > settle_bound)) begin
-      if (!dst_valid || (dst_data != src_data)) begin
+      if (!dst_valid || (dst_data != src_data) || !kept_valid || (kept_data != src_data)) begin
         fail("src_data not delivered within the bound");
       end
     end
@@ -272,7 +418,8 @@ module cdc_handshake_tb;
     end
     coverage[own][now][(run < OFFSETS) ? run : OFFSETS - 1]++;
     #($urandom_range(((own == 0) ? src_period : dst_period) - 1));
-    length = ((other == 0) ? src_period : dst_period) * (length_percent + $urandom_range(200)) / 100;
+    length = ((other == 0) ? src_period : dst_period) * (((side == 1) ? receiver_length_percent : sender_length_percent)
+             + $urandom_range(200)) / 100;
     if (side == 0) begin
       drive_pins(1'b0, 1'b1);
       #(length);
@@ -297,6 +444,67 @@ module cdc_handshake_tb;
     return (side == 0) ? ((phase == 2) || (phase == 1)) : ((phase == 3) || (phase == 0));
   endfunction
 
+  // Sender reset alone with steady data. The plain copy clears at the receiver edge
+  // after src_active falls, the kept copy holds the old word until the value put on
+  // src_data during the reset has crossed, and goes straight from one to the other.
+  task automatic sender_reset_with_steady_data();
+    logic [WIDTH-1:0] old_word;
+    logic [WIDTH-1:0] reset_value;
+    int waited;
+    change_every = 1 << 30;
+    wait_cycles(0, 60);
+    wait_cycles(1, 60);
+    old_word = src_data;
+    if (!dst_valid || (dst_data != old_word) || !kept_valid || (kept_data != old_word)) begin
+      fail("steady word not delivered before the sender reset");
+    end
+
+    // Assert between two receiver edges, with a new word on src_data
+    wait_cycles(1, 1);
+    #($urandom_range(dst_period - 2, 1));
+    next_word();
+    reset_value = src_data;
+    drive_pins(1'b0, 1'b1);
+    wait_cycles(1, 1);
+    #3;
+    if (!src_active || !dst_valid || (dst_data != old_word)) begin
+      fail("receiver took the sender reset before synchronizing it");
+    end
+    wait_cycles(1, 1);
+    #3;
+    if (src_active) begin
+      fail("src_active still high two receiver edges after the sender reset");
+    end
+    wait_cycles(1, 1);
+    #3;
+    if (dst_valid || kept_valid) begin
+      fail("dst_valid high one receiver edge after src_active fell");
+    end
+    if (dst_data != '0) begin
+      fail("plain copy kept dst_data through a sender reset");
+    end
+    if (kept_data != old_word) begin
+      fail($sformatf("kept copy lost its word in a sender reset: %h, expected %h", kept_data, old_word));
+    end
+
+    // Hold the reset well past the minimum, then wait for the new word
+    #(2 * dst_period + 2 * src_period);
+    drive_pins(1'b1, 1'b1);
+    waited = 0;
+    while (!kept_valid && (waited < 16 * (src_period + dst_period) / dst_period)) begin
+      wait_cycles(1, 1);
+      #3;
+      if (!kept_valid && (kept_data != old_word)) begin
+        fail($sformatf("kept copy changed to %h before the sender's word crossed", kept_data));
+      end
+      waited++;
+    end
+    if (!kept_valid || (kept_data != reset_value) || !dst_valid || (dst_data != reset_value)) begin
+      fail($sformatf("after the sender reset: kept %h (valid %b), plain %h (valid %b), expected %h",
+                     kept_data, kept_valid, dst_data, dst_valid, reset_value));
+    end
+  endtask
+
   int rounds_start;
   int round_captures;
   realtime round_time;
@@ -306,7 +514,8 @@ module cdc_handshake_tb;
     int ratio_choice;
     void'($value$plusargs("trials=%d", trials));
     void'($value$plusargs("resets=%d", resets_per_trial));
-    void'($value$plusargs("length_percent=%d", length_percent));
+    void'($value$plusargs("sender_length_percent=%d", sender_length_percent));
+    void'($value$plusargs("receiver_length_percent=%d", receiver_length_percent));
 
     // Random start state, both resets together
     #(20000);
@@ -351,9 +560,11 @@ module cdc_handshake_tb;
       change_every = 1 << 30;
       wait_cycles(0, 60);
       wait_cycles(1, 60);
-      if (!dst_valid || (dst_data != src_data)) begin
+      if (!dst_valid || (dst_data != src_data) || !kept_valid || (kept_data != src_data)) begin
         fail("steady src_data not delivered");
       end
+
+      sender_reset_with_steady_data();
     end
 
     for (int side = 0; side < 2; side++) begin
@@ -367,7 +578,16 @@ module cdc_handshake_tb;
       end
     end
 
+    // The reset cases above must all have occurred
+    if ((cut_short_captures == 0) || (kept_through_sender == 0) || (cleared_for_sender == 0)) begin
+      $display("ERROR sender resets not covered: %0d captures inside a sender reset, %0d edges kept, %0d cleared",
+               cut_short_captures, kept_through_sender, cleared_for_sender);
+      errors++;
+    end
+
     $display("cdc_handshake: %0d trials, %0d words, %0d captures", trials, current_index, captures);
+    $display("  sender resets: %0d captures before the receiver saw them, %0d receiver edges with the word kept, %0d edges undecided",
+             cut_short_captures, kept_through_sender, undecided_edges);
     for (int side = 0; side < 2; side++) begin
       $display("  %s resets by phase {00 01 10 11}, cycles 0 1 2 3+:", side == 0 ? "sender  " : "receiver");
       for (int phase = 0; phase < PHASES; phase++) begin

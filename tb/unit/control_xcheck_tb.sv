@@ -31,7 +31,6 @@ module control_xcheck_tb;
 
   reset_sync core_reset (.clk(clk), .rst_n_in(rst_n), .test_mode(1'b0), .rst_n_out(core_rst_n));
   reset_sync apb_reset (.clk(pclk), .rst_n_in(presetn), .test_mode(1'b0), .rst_n_out(prst_n));
-  reset_sync alive_reset (.clk(clk), .rst_n_in(presetn), .test_mode(1'b0), .rst_n_out(apb_alive));
 
   // Registers and crossings
   wire [31:0] apb_prdata;
@@ -50,9 +49,9 @@ module control_xcheck_tb;
     .cfg_word(cfg_word), .status_word(status_word)
   );
 
-  cdc_handshake #(.WIDTH(7)) config_crossing (
+  cdc_handshake #(.WIDTH(7), .KEEP_ON_SOURCE_RESET(1'b1)) config_crossing (
     .src_clk(pclk), .src_rst_n(prst_n), .src_data(cfg_word),
-    .dst_clk(clk), .dst_rst_n(core_rst_n && apb_alive), .dst_data(cfg_core), .dst_valid(cfg_valid)
+    .dst_clk(clk), .dst_rst_n(core_rst_n), .dst_data(cfg_core), .dst_valid(cfg_valid), .src_active(apb_alive)
   );
 
   always @(posedge clk) begin
@@ -63,9 +62,9 @@ module control_xcheck_tb;
     end
   end
 
-  cdc_handshake #(.WIDTH(32)) status_crossing (
+  cdc_handshake #(.WIDTH(32), .SETTLE_CYCLES(32)) status_crossing (
     .src_clk(clk), .src_rst_n(core_rst_n), .src_data({16'd0, bands}),
-    .dst_clk(pclk), .dst_rst_n(prst_n), .dst_data(status_word), .dst_valid(status_valid)
+    .dst_clk(pclk), .dst_rst_n(prst_n), .dst_data(status_word), .dst_valid(status_valid), .src_active()
   );
 
   // Test access and BIST

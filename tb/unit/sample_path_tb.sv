@@ -14,6 +14,7 @@ module sample_path_tb #(
   // Bits flipped by the BIST trials, one macro after the other: tag and upper bits
   // of row 0, bits above the data of the untagged rows, and data bits
   localparam int CORRUPT_BIT [12] = '{250, 245, 0, 239, 255, 120, 254, 3, 241, 200, 17, 252};
+  localparam int BAND_LIMIT = 3276;
 
   // Clock and cycle count
   logic   clk = 1'b0;
@@ -31,8 +32,10 @@ module sample_path_tb #(
   logic [6:0]   s_axis_tuser = '0;
   logic         s_axis_tlast = 1'b0;
   logic         s_axis_tvalid = 1'b0;
-  logic         apb_alive = 1'b1;
-  logic         cfg_valid = 1'b0;
+  logic         presetn = 1'b1;
+  logic         config_written = 1'b0;
+  logic         apb_alive;
+  logic         cfg_valid;
   logic [3:0]   cfg_weight = 4'd4;
   logic [2:0]   cfg_depth_m1 = 3'd7;
   logic         hold_request = 1'b0;
@@ -44,6 +47,25 @@ module sample_path_tb #(
   logic         bist_wdata = 1'b0;
   logic         bist_check = 1'b0;
   logic         bist_expect = 1'b0;
+
+  // APB side as the configuration crossing delivers it
+  // apb_alive is presetn through two flops of clk, cleared by the core reset, and
+  // cfg_valid falls at the edge after apb_alive does.
+  logic apb_first;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apb_first <= 1'b0;
+      apb_alive <= 1'b0;
+    end else begin
+      apb_first <= presetn;
+      apb_alive <= apb_first;
+    end
+  end
+
+  always @(posedge clk) begin
+    cfg_valid <= rst_n && config_written && apb_alive;
+  end
 
   // Units under test
   logic             s_axis_tready;
@@ -79,7 +101,7 @@ module sample_path_tb #(
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
     .apb_alive      (apb_alive),
-    .port_enable    (rst_n && apb_alive),
+    .port_enable    (rst_n),
     .cfg_valid      (cfg_valid),
     .cfg_weight     (cfg_weight),
     .cfg_depth_m1   (cfg_depth_m1),
@@ -179,11 +201,15 @@ module sample_path_tb #(
   logic [6:0]       model_user;
   logic [239:0]     model_rows [6];
   bit               model_band_open = 1'b0;
+  logic [5:0]       model_band_ue;
+  int               model_band_count = 0;
   logic [6:0]       model_band_config;
+  bit               model_opening;
   logic [6:0]       model_config;
   int               expected_errors = 0;
   int               good_snapshots = 0;
   int               beats_taken = 0;
+  int               bands_replaced = 0;
 
   function automatic void model_snapshot(logic [13:0] tag);
     for (int step = 0; step < STEPS; step++) begin
@@ -207,10 +233,14 @@ module sample_path_tb #(
       model_dropping = !beat.last;
       return;
     end
+    // A snapshot opens a band when none is open, on another UE, or when the band is
+    // full. It takes the configuration of its first beat, and the band changes only
+    // if the snapshot ends good.
     if (model_count == 0) begin
       model_user = beat.user;
       model_mismatch = 1'b0;
-      model_config = model_band_open ? model_band_config : beat_config;
+      model_opening = !model_band_open || beat.user[5:0] != model_band_ue || model_band_count == BAND_LIMIT;
+      model_config = model_opening ? beat_config : model_band_config;
     end else if (beat.user != model_user) begin
       model_mismatch = 1'b1;
     end
@@ -218,8 +248,17 @@ module sample_path_tb #(
     model_count++;
     if (beat.last || model_count == 6) begin
       if (model_count == 6 && beat.last && !model_mismatch) begin
+        if (model_opening && model_band_open) begin
+          bands_replaced++;
+        end
         model_band_config = model_config;
         model_band_open = !model_user[6];
+        if (model_opening) begin
+          model_band_ue = model_user[5:0];
+          model_band_count = 1;
+        end else begin
+          model_band_count++;
+        end
         model_snapshot({model_config, model_user});
         last_beat_q.push_back(cycle);
       end else begin
@@ -279,7 +318,8 @@ module sample_path_tb #(
     endcase
   endfunction
 
-  function automatic void send_band(logic [5:0] ue, int length, int bad_percent);
+  // A band left open is followed by another UE, or continued by the same one
+  function automatic void send_band(logic [5:0] ue, int length, int bad_percent, bit close = 1'b1);
     for (int snapshot = 0; snapshot < length; snapshot++) begin
       if ($urandom_range(99) < bad_percent) begin
         int kind;
@@ -290,7 +330,7 @@ module sample_path_tb #(
           default: send_snapshot(ue, 1'b0, CHANGE, $urandom_range(6, 2));
         endcase
       end
-      send_snapshot(ue, snapshot == length - 1, GOOD, 0);
+      send_snapshot(ue, close && snapshot == length - 1, GOOD, 0);
     end
   endfunction
 
@@ -318,6 +358,11 @@ module sample_path_tb #(
   longint ingest_latency = 1000;
   longint store_latency = 1000;
   bit     previous_cfg_valid = 1'b0;
+  bit     previous_apb_alive = 1'b0;
+  int     beats_after_alive = 0;
+  bit     record_tags = 1'b0;
+  logic [13:0] recorded_tags [$];
+  logic [6:0]  row_config;
   bit     previous_store_full = 1'b0;
   bit     previous_hold = 1'b0;
   bit     previous_handover_free = 1'b1;
@@ -331,8 +376,13 @@ module sample_path_tb #(
       if (s_axis_tready && !previous_cfg_valid) begin
         fail("TREADY high without a configuration");
       end
-      if (s_axis_tready && !apb_alive) begin
-        fail("TREADY high while apb_alive is low");
+      // presetn reaches TREADY only through apb_alive, one edge later. A beat taken at
+      // that edge still belongs to the core.
+      if (s_axis_tready && !previous_apb_alive) begin
+        fail("TREADY high one edge after apb_alive fell");
+      end
+      if (s_axis_tvalid && s_axis_tready && !apb_alive) begin
+        beats_after_alive++;
       end
       if (s_axis_tready && previous_store_full) begin
         fail("TREADY high after store_full");
@@ -394,6 +444,15 @@ module sample_path_tb #(
         framing_seen++;
       end
 
+      // Every row of a snapshot carries the configuration of its first row
+      if (row_valid) begin
+        if (row_side[19]) begin
+          row_config = row_side[13:7];
+        end else if (row_side[13:7] != row_config) begin
+          fail($sformatf("row %0d tagged with configuration %h, first row %h", row_side[16:14], row_side[13:7], row_config));
+        end
+      end
+
       // Lane words
       if (lane_valid) begin
         if (expect_tag_q.size() == 0) begin
@@ -408,6 +467,9 @@ module sample_path_tb #(
             fail($sformatf("lane side %h, expected %h", lane_side, side));
           end
           if (lane_step == 0) begin
+            if (record_tags) begin
+              recorded_tags.push_back(lane_side[13:0]);
+            end
             if (commit_time_q.size() == 0) begin
               fail("snapshot stepped before its commit reached the store");
             end else begin
@@ -488,9 +550,23 @@ module sample_path_tb #(
     end
 
     previous_cfg_valid = cfg_valid;
+    previous_apb_alive = apb_alive;
     previous_store_full = store_full;
     previous_hold = hold_request;
     previous_handover_free = handover_free;
+  end
+
+  // TREADY is a register, and presetn reaches it only at a clock edge
+  realtime clock_edge_time = 0;
+
+  always @(posedge clk) begin
+    clock_edge_time = $realtime;
+  end
+
+  always @(s_axis_tready) begin
+    if (rst_n && $realtime != clock_edge_time) begin
+      fail("TREADY changed between clock edges");
+    end
   end
 
   // BIST compare model
@@ -611,6 +687,65 @@ module sample_path_tb #(
              snapshots_checked, framing_seen);
   endtask
 
+  task automatic wait_taken(string phase);
+    int waited;
+    waited = 0;
+    while (source_q.size() != 0 || s_axis_tvalid) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 100000) begin
+        fail($sformatf("%s: %0d beats never taken", phase, source_q.size()));
+        $fatal(1, "timeout");
+      end
+    end
+  endtask
+
+  task automatic set_config(logic [6:0] value);
+    {cfg_depth_m1, cfg_weight} = value;
+  endtask
+
+  // presetn asserted between clock edges
+  task automatic apb_reset(int length);
+    repeat ($urandom_range(7, 1)) begin
+      #1;
+    end
+    presetn = 1'b0;
+    wait_cycles(length);
+    presetn = 1'b1;
+  endtask
+
+  // Lane tags of a directed phase against the list it expects
+  logic [13:0] expected_tags [$];
+
+  function automatic void expect_tags(logic [6:0] config_value, logic [6:0] user, int count);
+    for (int index = 0; index < count; index++) begin
+      expected_tags.push_back({config_value, user});
+    end
+  endfunction
+
+  function automatic void compare_tags(string phase);
+    int mismatches;
+    mismatches = 0;
+    if (recorded_tags.size() != expected_tags.size()) begin
+      fail($sformatf("%s: %0d snapshots on the lanes, %0d expected", phase, recorded_tags.size(), expected_tags.size()));
+    end
+    for (int index = 0; index < recorded_tags.size() && index < expected_tags.size(); index++) begin
+      if (recorded_tags[index] != expected_tags[index]) begin
+        mismatches++;
+        if (mismatches <= 5) begin
+          fail($sformatf("%s: snapshot %0d tagged config %h user %h, expected config %h user %h", phase, index,
+                         recorded_tags[index][13:7], recorded_tags[index][6:0], expected_tags[index][13:7],
+                         expected_tags[index][6:0]));
+        end
+      end
+    end
+    if (mismatches > 5) begin
+      fail($sformatf("%s: %0d snapshots tagged wrongly in all", phase, mismatches));
+    end
+    recorded_tags.delete();
+    expected_tags.delete();
+  endfunction
+
   // Hold to each idle, then release
   task automatic hold_once(int settle);
     int waited;
@@ -651,29 +786,72 @@ module sample_path_tb #(
     if (beats_taken != 0) begin
       fail("beats taken before cfg_valid");
     end
-    cfg_valid = 1'b1;
+    config_written = 1'b1;
     drain("config");
 
-    // Full-rate traffic, bands of 1 to 20 snapshots with wandering configuration
+    // Full-rate traffic, bands of 1 to 20 snapshots with wandering configuration, a
+    // quarter of them left open except the last
     config_wander = 1'b1;
     for (int band = 0; band < 60; band++) begin
-      send_band(6'($urandom_range(63)), $urandom_range(20, 1), 0);
+      send_band(6'($urandom_range(63)), $urandom_range(20, 1), 0, band == 59 || $urandom_range(3) != 0);
     end
     drain("full rate");
 
-    // Framing errors with gaps, an APB reset and a slow hand-over
+    // Band rules: another UE opens a band without an end of band and takes the
+    // configuration of the time, snapshots of the open UE keep the band's configuration,
+    // and bad snapshots that would open a band leave it as it was
+    gap_percent = 0;
+    config_wander = 1'b0;
+    record_tags = 1'b1;
+    set_config(7'h23);
+    send_band(6'd5, 3, 0, 1'b0);
+    wait_taken("band rules");
+    set_config(7'h4A);
+    send_band(6'd5, 1, 0, 1'b0);
+    send_band(6'd6, 2, 0, 1'b0);
+    wait_taken("band rules");
+    set_config(7'h71);
+    send_snapshot(6'd7, 1'b0, EARLY, 3);
+    send_snapshot(6'd8, 1'b0, CHANGE, 4);
+    send_snapshot(6'd7, 1'b0, LATE, 8);
+    send_band(6'd6, 2, 0);
+    send_band(6'd6, 2, 0);
+    expect_tags(7'h23, 7'h05, 4);
+    expect_tags(7'h4A, 7'h06, 3);
+    expect_tags(7'h4A, 7'h46, 1);
+    expect_tags(7'h71, 7'h06, 1);
+    expect_tags(7'h71, 7'h46, 1);
+    drain("band rules");
+    compare_tags("band rules");
+
+    // Band limit: the snapshot after 3,276 good ones of one UE opens a band. The bad
+    // snapshots in between do not count.
+    set_config(7'h3C);
+    for (int snapshot = 0; snapshot < BAND_LIMIT - 1; snapshot++) begin
+      if (snapshot % 800 == 400) begin
+        send_snapshot(6'd11, 1'b0, EARLY, 2);
+      end
+      send_snapshot(6'd11, 1'b0, GOOD, 0);
+    end
+    wait_taken("band limit");
+    set_config(7'h55);
+    send_band(6'd11, 3, 0);
+    expect_tags(7'h3C, 7'h0B, BAND_LIMIT);
+    expect_tags(7'h55, 7'h0B, 1);
+    expect_tags(7'h55, 7'h4B, 1);
+    drain("band limit");
+    compare_tags("band limit");
+    record_tags = 1'b0;
+
+    // Framing errors with gaps, APB resets and a slow hand-over
+    config_wander = 1'b1;
     gap_percent = 20;
     release_delay_max = 40;
     for (int band = 0; band < 40; band++) begin
-      send_band(6'($urandom_range(63)), $urandom_range(8, 1), 35);
-      if (band == 20) begin
-        wait_cycles(30);
-        apb_alive = 1'b0;
-        cfg_valid = 1'b0;
-        wait_cycles(5);
-        apb_alive = 1'b1;
-        wait_cycles(6);
-        cfg_valid = 1'b1;
+      send_band(6'($urandom_range(63)), $urandom_range(8, 1), 35, $urandom_range(3) != 0);
+      if (band % 7 == 3) begin
+        wait_cycles($urandom_range(30, 5));
+        apb_reset($urandom_range(12, 3));
       end
     end
     for (int count = 1; count <= 5; count++) begin
@@ -687,6 +865,9 @@ module sample_path_tb #(
     end
     send_band(6'd9, 3, 0);
     drain("framing");
+    if (beats_after_alive == 0) begin
+      fail("no beat taken at the edge after apb_alive fell");
+    end
 
     // Full store: an end-of-band snapshot waits for a taken hand-over register
     gap_percent = 0;
@@ -787,6 +968,8 @@ module sample_path_tb #(
              beats_taken, snapshots_checked, words_checked, framing_seen, collisions);
     $display("totals: %0d slots at most, %0d cycles full, %0d hand-over wait cycles", reserved_max, full_cycles,
              handover_waits);
+    $display("totals: %0d bands opened over an open one, %0d beats taken at the edge after apb_alive fell",
+             bands_replaced, beats_after_alive);
     $display("latency: last beat taken to row_valid %0d cycles, commit at the store to first lane word %0d cycles",
              ingest_latency, store_latency);
     if (errors != 0) begin

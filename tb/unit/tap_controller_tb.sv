@@ -61,6 +61,8 @@ module tap_controller_tb;
   logic        model_pending = 1'b0;
   logic        model_start = 1'b0;
   logic [1:0]  model_done_pipe = '0;
+  int          model_age = 0;
+  logic [10:0] model_copy = '0;
   logic        model_tdo = 1'b0;
   bit          model_checking = 1'b1;
   int          visits [string];
@@ -96,11 +98,17 @@ module tap_controller_tb;
     endcase
   endfunction
 
+  // The status reads as done once done has been seen for three edges, and then shows the
+  // copy taken at the first of them
+  function automatic bit status_ready();
+    return model_done_pipe[1] && (model_age == 3) && !model_pending;
+  endfunction
+
   function automatic logic [31:0] dr_capture(input logic [3:0] instruction);
     case (instruction)
       4'b0001: return IDCODE_VALUE;
       4'b1000: return {31'd0, model_run};
-      4'b1001: return (model_done_pipe[1] && !model_pending) ? {20'd0, bist_fail_mask, bist_fail, bist_pass, 1'b1} : '0;
+      4'b1001: return status_ready() ? {20'd0, model_copy, 1'b1} : '0;
       default: return '0;
     endcase
   endfunction
@@ -112,6 +120,8 @@ module tap_controller_tb;
     model_dr = '0;
     model_run = 1'b0;
     model_pending = 1'b0;
+    model_age = 0;
+    model_copy = '0;
     model_tdo = 1'b0;
   endtask
 
@@ -122,7 +132,7 @@ module tap_controller_tb;
         fail($sformatf("TDO %b, model %b in %s", tap_tdo, model_tdo, model_state));
       end
       visits[model_state]++;
-      if ((model_state == "CAPTURE_DR") && (model_ir == 4'b1001) && model_done_pipe[1]) begin
+      if ((model_state == "CAPTURE_DR") && (model_ir == 4'b1001) && status_ready()) begin
         status_captures++;
       end
       case (model_state)
@@ -137,6 +147,14 @@ module tap_controller_tb;
         end
         default: ;
       endcase
+      if (!model_done_pipe[1]) begin
+        model_age = 0;
+      end else if (model_age != 3) begin
+        if (model_age == 0) begin
+          model_copy = {bist_fail_mask, bist_fail, bist_pass};
+        end
+        model_age++;
+      end
       model_done_pipe = {model_done_pipe[0], bist_done};
       model_state = next_state(model_state, tap_tms);
       #1;
@@ -274,6 +292,9 @@ module tap_controller_tb;
   logic [63:0] result;
   logic        tdo;
   string       paths [16];
+  logic [11:0] expected_status;
+  int          old_status_reads = 0;
+  int          cleared_reads = 0;
 
   initial begin
     int model_setting;
@@ -440,6 +461,75 @@ module tap_controller_tb;
       fail($sformatf("BIST_STATUS of the second run read %h", result[11:0]));
     end
 
+    // Done latency: a capture at the fifth TCK edge after done rises still reads zero,
+    // one at the sixth reads the status
+    for (int edges = 4; edges <= 8; edges++) begin
+      bist_done = 1'b0;
+      repeat (4) begin
+        clock_tms(1'b0);
+      end
+      bist_fail_mask = 9'h0C3;
+      bist_fail = 1'b1;
+      bist_pass = 1'b0;
+      bist_done = 1'b1;
+      repeat (edges - 4) begin
+        clock_tms(1'b0);
+      end
+      scan_data(12, '0, result);
+      expected_status = (edges >= 6) ? {9'h0C3, 1'b1, 1'b0, 1'b1} : 12'd0;
+      if (result[11:0] !== expected_status) begin
+        fail($sformatf("BIST_STATUS captured %0d edges after done rose read %h, expected %h", edges,
+                       result[11:0], expected_status));
+      end
+    end
+
+    // Core reset under a finished run: done and the status fall at one clock edge, at a
+    // random point of the TCK cycle and some edges ahead of the capture. The capture must
+    // return the old status whole or zero.
+    for (int trial = 0; trial < 60; trial++) begin
+      logic [11:0] old_status;
+      int clear_cycle;
+      bist_fail_mask = 9'($urandom_range(511, 1));
+      bist_pass = 1'($urandom);
+      bist_fail = !bist_pass;
+      bist_done = 1'b1;
+      old_status = {bist_fail_mask, bist_fail, bist_pass, 1'b1};
+      repeat (8) begin
+        clock_tms(1'b0);
+      end
+
+      // The capture comes at the sixth edge from here, the clear in the cycle before
+      // edge clear_cycle
+      clear_cycle = 1 + (trial % 6);
+      fork
+        begin
+          repeat (clear_cycle - 1) begin
+            @(posedge tck);
+          end
+          #($urandom_range(TCK_PERIOD - 4, 2));
+          bist_done = 1'b0;
+          bist_pass = 1'b0;
+          bist_fail = 1'b0;
+          bist_fail_mask = '0;
+        end
+      join_none
+      repeat (2) begin
+        clock_tms(1'b0);
+      end
+      scan_data(12, '0, result);
+      if (result[11:0] === old_status) begin
+        old_status_reads++;
+      end else if (result[11:0] === 12'd0) begin
+        cleared_reads++;
+      end else begin
+        fail($sformatf("BIST_STATUS across a core reset read %h, old status %h, clear %0d edges before the capture",
+                       result[11:0], old_status, 6 - clear_cycle));
+      end
+    end
+    if ((old_status_reads == 0) || (cleared_reads == 0)) begin
+      fail($sformatf("core reset captures: %0d with the old status, %0d with zero", old_status_reads, cleared_reads));
+    end
+
     // Five TCK edges with TMS high reset the TAP from every state, paths from Run-Test/Idle
     paths[0] = "111";
     paths[1] = "";
@@ -519,6 +609,7 @@ module tap_controller_tb;
 
     $display("tap_controller: state visits, Shift-DR %0d, Shift-IR %0d, Pause-DR %0d, Exit2-IR %0d; BIST_STATUS captures with done %0d",
              visits["SHIFT_DR"], visits["SHIFT_IR"], visits["PAUSE_DR"], visits["EXIT2_IR"], status_captures);
+    $display("  captures across a core reset: %0d old status, %0d zero", old_status_reads, cleared_reads);
     if (visits.num() != 16) begin
       fail($sformatf("only %0d states visited", visits.num()));
     end
