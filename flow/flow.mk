@@ -125,7 +125,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.digest
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-.PHONY: synth floorplan place cts grt route final check-floorplan mode-timing port-clock FORCE
+.PHONY: synth floorplan place cts grt route final check-floorplan mode-timing port-clock scan-enable FORCE
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -154,3 +154,10 @@ CHECK_SPEF ?=
 port-clock: $(CHECK_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_clock.tcl RUN_LOG_NAME_STEM=port_clock \
 	    CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF)))
+
+# scan_en to every scan flip-flop and clock gate in the shift mode, and its settle time
+scan-enable: $(CHECK_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_enable.tcl RUN_LOG_NAME_STEM=scan_enable \
+	    CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF)))
+	@grep -q '^scan_en settle time' $(FLOW_WORK)/logs/asap7/beam_selector/base/scan_enable.log \
+	    || { echo "scan-enable: no settle time in $(FLOW_WORK)/logs/asap7/beam_selector/base/scan_enable.log"; exit 1; }
