@@ -218,18 +218,18 @@ or the flow run that shows the case.
      - ``make handoff-check`` and ``make handoff-selftest`` on run
        ``route-7``
    * - 22
-     - BIST_STATUS can read done with pass and fail clear during a run. A
-       run bit that rises as a run ends, before TCK has seen that run's
+     - A run bit that rises as a run ends, before TCK has seen that run's
        done, starts a second run after the TAP has cleared its pending
-       start, and with TCK stopped across that run the first capture uses
-       the old synchronized done. Mutant 10, a fail bit set in the flush,
-       showed there and nowhere else.
+       start. With TCK stopped across that run, a capture during it shows
+       the first run's status.
      - low
-     - The interface specification says how to avoid it (raise the run bit
+     - The interface specification gives the usage rule (raise the run bit
        only after done has been read, and poll until pass or fail). The
-       bench run ``bist_restart`` drives the sequence and catches mutant
-       10. The RTL is unchanged, since a change needs a full rebuild.
-     - the free-clock proof of mutant 10 and run ``bist-restart``
+       bench run ``bist_restart`` drives the sequence. Since the TAP shows
+       only a copy of the status taken once done has settled, a fail bit
+       set in the flush (sign-off mutant 11) no longer reaches any output.
+     - run ``bist_restart``; ``make formal-mutants`` proves mutant 11
+       equivalent at the TAP and BIST controller with free clocks
    * - 23
      - The routed tree of run ``route-7`` read a register skew of 110.4 ps
        (slow corner) and 102.1 ps (fast) against 100 ps. Its late end, the
@@ -296,3 +296,41 @@ or the flow run that shows the case.
        proved equal to release 1.1's by ``make formal-accumulator``; the
        same paths then meet with 23.6 ps to spare in run ``rtl-1f``.
      - runs ``rtl-1`` and ``rtl-1f``
+   * - 25
+     - ``presetn`` reached the ``clk`` domain through three asynchronously
+       asserted paths, so ``s_axis_tready`` fell between clock edges and the
+       source and the core could disagree on a beat. The crossings' own
+       reset views asserted at once too, so a STATUS read could mix old bits
+       and zeros.
+     - high
+     - Every reset read by another domain's logic goes through
+       ``reset_seen`` at a clock edge; the core accepts beats by the TREADY
+       pin register; only ``rst_n`` drops TREADY at once (commit 81875b0).
+     - bench runs ``reset_apb`` (a sweep across the clock period) and
+       ``reset_config_crossing``; the unit benches of the crossing and the
+       sample path
+   * - 26
+     - A band opened by a UE change or a 3,277th snapshot ran the dropped
+       band's configuration, since the ingest took the configuration only
+       with no band open.
+     - high
+     - The ingest follows the accumulator's band decision and keeps a new
+       configuration only for a good snapshot (commit 81875b0); the model
+       and the framing case follow the same rule.
+     - bench runs ``config``, ``framing`` and ``reset_apb``; ``make
+       model-check``
+   * - 27
+     - A BIST_STATUS capture just after ``rst_n`` read 0x001, since the TAP
+       captured pass, fail and mask straight from ``clk``.
+     - medium
+     - The TAP copies the status at the first edge that sees done and shows
+       it once done has stayed high for two more edges (commit 81875b0).
+     - bench run ``bist`` (12 points, a clean and a failing run); the TAP
+       unit bench
+   * - 28
+     - No sign-off mode timed ``scan_en``, though the flow's exception said
+       the shift mode did.
+     - medium
+     - The shift mode leaves ``scan_en`` free (commit ae9e4a6), and ``make
+       scan-enable`` gives the settle time for the integration notes.
+     - the shift mode's sign-off timing

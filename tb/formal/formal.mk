@@ -5,13 +5,13 @@ FORMAL_RUN ?= build/formal
 # Mutant 96 is described in the script too, but its proof finds no invariant in 20 minutes.
 # At the averager's pins it is equivalent with the core reset held inactive, and differs
 # with the reset free (a bound on its effect, not a proof: it stays a survivor).
-FORMAL_EQUIVALENT = 95 100
+FORMAL_EQUIVALENT = 95 101 11
 FORMAL_BOUNDED = 96-reset-held
 FORMAL_BOUNDED_DIFFERS = 96-reset-free
 
 # The bench catches these, so each proof must find a difference: mutant 16 with clk
-# alone, mutant 10 and the tap-capture change with free clocks
-FORMAL_DIFFERS = 16 10 tap-capture
+# alone, and the tap-capture change with free clocks
+FORMAL_DIFFERS = 16 tap-capture
 
 .PHONY: formal-mutants formal-selftest
 

@@ -75,7 +75,7 @@ MUTANTS = {
         "cut": ["averager.g_update", "averager.g_sram[1]", "averager.g_sram[2]"],
         "tie": {"in_core_reset.rst_n_out": "1'b1"},
     },
-    "100": {
+    "101": {
         "what": "averager.g_sram[0].memory.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of check_q",
         "file": "rtl/average_sram.sv",
         "old": "      check_q <= '0;\n",
@@ -84,7 +84,7 @@ MUTANTS = {
         "keep": ["averager", "bist"],
         "cut": ["averager.g_update", "averager.g_sram[1]", "averager.g_sram[2]"],
     },
-    "10": {
+    "11": {
         "what": "bist.bist_fail stuck at 1 in 'flush_count <= flush_count + 3'd1;', in the logic of bist.bist_fail",
         "file": "rtl/mbist_controller.sv",
         "old": "            flush_count <= flush_count + 3'd1;\n",
@@ -93,10 +93,8 @@ MUTANTS = {
         "instance": "mbist_controller$beam_selector.bist",
         "keep": ["tap", "bist"],
         "cut": [],
-        # The proof with the March counters free finds a difference: a run bit
-        # that rises as a run ends, before the TAP has seen its done, starts a
-        # second run that the TAP reads as done. The bench run bist_restart
-        # drives that sequence on the design.
+        # The TAP shows only a copy of the status taken once done has settled,
+        # so a fail bit set in the flush reaches no output, also with free clocks.
         "clocks": "free",
         # The March counters only decide when a run leaves MARCH. As free
         # inputs shared by both designs they let a run leave it after any

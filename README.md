@@ -22,12 +22,22 @@ same run, drawn from its GDS, is `runs/img/routed.png`.
 ## Status
 
 Main lies between releases. Release 1.1, commit 2610a03, is the
-signed-off design, and it stays buildable from that commit. Main's RTL
-differs from it in the accumulator's ring tail, whose two adds are now
-carry-select adds (see RTL freeze below), and main has been taken only to
-global route (runs `rtl-1` and `rtl-1f`, `runs/rtl-1.rst`): no layout of
-main has been routed in detail or signed off. The figures below are
-release 1.1's unless a row names a run of main.
+signed-off design, and it stays buildable from that commit, but it has
+four faults that main repairs (81875b0 and ae9e4a6, see RTL freeze
+below):
+
+- `presetn` dropped `s_axis_tready` between `clk` edges, so the source
+  and the core could disagree on a beat;
+- a band opened by a UE change or by a 3,277th snapshot ran the dropped
+  band's configuration;
+- a BIST_STATUS capture just after `rst_n` asserted read 0x001;
+- no sign-off mode timed `scan_en`.
+
+The testbench has a check for each of the three RTL faults that fails on
+release 1.1's RTL and passes on main's. Main's RTL also has the ring
+tail's carry-select adds. A layout of main from synthesis (run
+`repair-1`) has not yet been signed off: no figure below comes from it.
+The figures below are release 1.1's unless a row names a run of main.
 
 Release 1.1 is commit 2610a03 (run `release-2`, `runs/release-2.rst`):
 one `make signoff SIGNOFF_ARGS=--record` on a clean clone of it, on a
@@ -65,7 +75,7 @@ run.
 | 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,759 cycles | `route-8` (bench on RTL) |
 | testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs and `bist_restart` pass in the coverage and mutant checks | `route-8`, `bist-restart` |
 | coverage, lines / branches | 90% / 90% | 99.3% / 96.4% | `route-8` |
-| mutants, all / control | 85% / 70% | 30 of 30 / 17 of 20 (85.0%) with every run; 29 of 30 (96.7%) by the twelve runs alone, which bind at a release; 95 and 100 proved equivalent (`make formal-mutants`), 96 survives | `bist-restart` (`route-8`: 29 of 30, the check passes) |
+| mutants, all / control | 85% / 70% | main (the draw moves with the RTL): 29 of 30 (96.7%) / 16 of 20 (80.0%) by the twelve runs alone; survivors 11, 95, 96, 97 and 101; 11 and 101 proved equivalent (`make formal-mutants`), 95's proof gave no verdict in 1,200 s beside a detailed route (it had proved equivalent before), 96 and 97 survive. Release 1.1: 29 of 30 / 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on 3d7869d (release 1.1: `bist-restart`) |
 | setup, routed, every mode and corner | not negative | met, worst +4.9 ps (slow corner, at `ingest.pin_user_q[6]` from `s_axis_tuser[6]`), +129.8 ps (fast), +85.4 ps (typical); `shift` +579.0 ps | `release-2`, as `route-8` (`release-1`: +6.7 ps) |
 | hold, routed, every mode and corner | not negative | met, worst +1.4 ps (fast corner, at `accumulator.g_lane[1].g_position[4].sum_q[62]` from `lanes[1].squarer.beam[4].total[21]`), +6.8 ps (slow), +11.1 ps (typical), in every mode | `release-2`, as `route-8` (`release-1`: +2.2 ps) |
 | slew, capacitance, fanout | Liberty's limits | met (25 of 25 items) | `release-2` |
@@ -149,15 +159,21 @@ the tree's skew between lanes and ring needs and, with the ring's clock
 gates brought to the mean, missed setup by 33.7 ps at global route
 (`runs/cts-5.rst`, and `make hold-causes`, which puts most hold buffers
 on the ring). `make formal-accumulator` proves the new accumulator equal
-to release 1.1's for both lane counts.
+to release 1.1's for both lane counts. Then three faults were repaired
+(81875b0), each with the testbench check that failed in its commit:
+every crossing reset now reaches logic of another domain at a clock edge
+(`reset_seen`), so `presetn` closes `s_axis_tready` at one of the first
+four `clk` edges and a STATUS read never mixes old bits and zeros; the
+ingest takes a band's configuration wherever the accumulator opens a
+band; and the TAP shows a copy of the BIST status taken once done has
+settled. The shift mode now times `scan_en` (ae9e4a6).
 
 ## What is closed and what is open
 
 Closed: the specification, interface specification, integration notes and
 review table; the reference model and its vectors; the RTL and its
 testbench, with a run for each reset test of the requirements; coverage and
-mutants, with a run that catches mutant 10 and equivalence proofs of two of
-the three survivors; constraints
+mutants, with equivalence proofs of three of the five survivors; constraints
 for the four modes and the flow's own set; the flow from synthesis through
 placement, scan stitching, the clock tree (gate balance, buffer moves, SRAM
 clock buffers, read-register lead, twin leaves for the sample port, chains
@@ -243,11 +259,18 @@ Open and not a sign-off item:
   a proof must keep nearly all of the block. Signal correspondence over
   20 frames on the averager and top-k (`yosys-abc`, `&scorr -F 20`) did
   not finish in 40 minutes;
-- BIST_STATUS can read done with pass and fail clear (0x001) during a run:
-  when the run bit rises as a run ends, before TCK has seen that run's
-  done, and TCK then stops across the next run (`bist_restart`, which the
-  free-clock proof of mutant 10 led to). The interface specification says
-  how to avoid it; the RTL is unchanged, since a fix needs a full rebuild;
+- a run bit raised while a run ends, before TCK has seen that run's
+  done, with TCK stopped across the next run, leaves BIST_STATUS showing
+  the first run's status during the second (`bist_restart`; the interface
+  specification gives the usage rule that avoids it);
+- mutant 97 (the status sender's settle count stuck at done) survives
+  with no better test: only a core reset that cuts a status request,
+  with a `pclk` edge within the 32 cycles after it, could show it, and a
+  zero-delay simulation captures the reloaded word whole;
+- the unit benches do not cover a status sender with `SETTLE_CYCLES`
+  above zero under short core resets, and a receiver reset shorter than
+  two sender periods can pass the crossing bench's delivery bound
+  (`tb/unit/control.mk`);
 - the four reset runs added for the requirements' reset tests and
   `bist_restart` run in the coverage and mutant checks but not in `bench`,
   which takes the 12 runs of the design's run list;
@@ -312,7 +335,7 @@ checkout took 6 h 4 min: 4 h 53 min to GDS, 13 min for the views and
 | `make netlist-scan`, `netlist-xprop`, `netlist-bist` | scan shift (from the chain-order file), four-state reset and BIST (from the TAP map) simulations of the final netlist |
 | `make chain-balance`, `slvt-share`, `utilization`, `clock-tree` | own layout targets on the final database |
 | `make netlist-selftest`, `layout-selftest` | each own check on its bad input |
-| `make formal-mutants`, `formal-selftest` | equivalence proofs of mutants 95 and 100, and of mutant 96 at the averager's pins with the core reset held; the same proof must find mutant 16 (on `clk`), mutant 96 with the core reset free, and mutant 10 and a TAP change with free clocks |
+| `make formal-mutants`, `formal-selftest` | equivalence proofs of mutants 95, 101 and 11 (11 with free clocks), and of mutant 96 at the averager's pins with the core reset held; the same proof must find mutant 16 (on `clk`), mutant 96 with the core reset free, and a TAP change with free clocks |
 | `make formal-accumulator`, `formal-accumulator-selftest` | equivalence proof of the accumulator against release 1.1's source (from git, commit 2610a03), at two lanes and one; the self-test proves a copy with a wrong add and must find the difference |
 | `make clock-plan [LAYOUT_ODB=... GROUPS_SPEF=...]` | the clk tree's sinks by group and gate, its gates, its levels with masters, wire by layer and non-default rules, and the insertion at both corners (a report) |
 | `make port-clock [CHECK_ODB=... CHECK_SPEF=...]` | clock arrival and timing at the sample port's input registers, fast and slow corners (a report) |
