@@ -156,7 +156,9 @@ port-clock: $(CHECK_ODB)
 	    CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF)))
 
 # scan_en to every scan flip-flop and clock gate in the shift mode, and its settle time
-scan-enable: $(CHECK_ODB)
+# It reads the database as it stands and never rebuilds it, so that it can run beside a flow.
+scan-enable:
+	@test -s $(CHECK_ODB) || { echo "scan-enable: no database $(CHECK_ODB)"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_enable.tcl RUN_LOG_NAME_STEM=scan_enable \
 	    CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF)))
 	@grep -q '^scan_en settle time' $(FLOW_WORK)/logs/asap7/beam_selector/base/scan_enable.log \
