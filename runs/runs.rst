@@ -237,3 +237,13 @@ the router's markers.
      -
      -
      - 56,385
+   * - `repair-1 <repair-1.rst>`_
+     - 81875b0
+     - synthesis to GDS with the four repairs, flow of release 1.1; the
+       ECO's last reading setup +7.0 ps, hold +6.2 ps (not sign-off's)
+     -
+     -
+     -
+     - 0
+     - 0
+     - 56,385
