@@ -331,7 +331,14 @@ weaker driver or a larger load needs its own check.
      - as ``scan_in``
      - +177.5 (+5,644.1 in ``shift``)
      - +64.5
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - ``clk``
+     - 40% of the period (4,000 in ``shift``)
+     - 0
+     - 5,941 in ``shift``; settles 2,059 before a capture's launch edge
+     - +3,941.4 in ``shift``
+     - +17.1 in ``shift``
+   * - ``test_mode``
      - ``clk``
      - 40% of the period
      - 0
@@ -360,9 +367,13 @@ corners), and in ``shift`` where named. ``capture`` and ``bist`` give the
 same port figures as ``func``. The APB read data is combinational from
 the address, so a path from ``apb_paddr`` to ``apb_prdata`` has only the
 10 ns period less both 4.5 ns budgets and the uncertainty (973 ps), which
-is why its setup slack is the smallest on ``pclk``. ``scan_en`` and
-``test_mode`` are held by case analysis in each mode, so the tester sets
-them well ahead of the next clock edge.
+is why its setup slack is the smallest on ``pclk``. ``test_mode`` is held by
+case analysis in each mode. ``scan_en`` is timed in ``shift`` alone, to
+every scan flip-flop's SE pin and every clock gate's TE pin at the 10 ns
+shift clock: the tester must change it at least 2,059 ps before the first
+capture edge and after the last shift edge, counted like the other budgets
+from the mean clock arrival (``make scan-enable`` on run ``repair-1``, slow
+corner for setup, fast for hold). Its buffer tree takes about 1.6 ns.
 
 The sample stream meets its budget at every corner in sign-off ``pass6``,
 with 23.8 ps of setup slack at the slow corner and 6.3 ps of hold slack at
@@ -586,7 +597,8 @@ runs).
        from their pins
    * - ``scan_en``
      - also the test enable of every clock gate, so all gates are open in
-       shift
+       shift; it must settle 2,059 ps before a capture's launch edge
+       (Port budgets)
    * - ``scan_out[15]``
      - chain 15 ends on the 52 ``pclk`` flops behind one lockup latch, so
        this output is launched by ``pclk``
