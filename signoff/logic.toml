@@ -1,11 +1,11 @@
 # Clock-domain crossings and netlist structure of beam_selector
 
-# Resets in capture
+# Resets in the test modes
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["capture", "shift"]
 from = ["rst_n", "presetn"]
-reason = "In test mode every reset_sync passes its pin straight through, so the tester controls rst_n and presetn in capture and holds them steady while it pulses the clocks."
+reason = "In test mode every reset_sync passes its pin straight through, so the tester controls rst_n and presetn in shift and capture and holds them steady while it pulses the clocks. The shift mode leaves scan_en free, so it also sees the functional paths from the reset pins."
 
 # TAP reset
 [[crossing]]
