@@ -65,3 +65,50 @@ files; it was stopped in detailed routing, and the hand-off views and
 sign-off were made with ``make -o`` on the run's ``6_final.odb``, which
 it had not touched. ``make scan-enable`` now reads its database as it
 stands.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` on the run's ``6_final.odb`` (with
+the views rebuilt and committed first) read SIGNOFF FAIL: 26 checks
+passed, and ``crossings``, ``clocks`` and ``electrical`` failed. Its own
+checks beside it passed (``netlist-scan``, ``netlist-xprop``,
+``netlist-bist`` 10 of 10, ``chain-balance``, ``slvt-share`` 13.39%,
+``utilization`` 55.57%, ``clock-tree``)::
+
+    figures: setup_slack_ns=0.007919 hold_slack_ns=0.006105 power_mw=103.8 synth_cells=1.0744e+05
+    clk  20023 sinks  min 365.5  mean 425.4  max 470.2  skew 95.7 ps (func, slow)
+    clk  20023 sinks  min 210.6  mean 261.5  max 295.6  skew 60.5 ps (func, fast)
+    fail reset/rst_n: in mode shift, presetn to config_crossing.hold[0] ...
+    fail port_skew/func/SS/clk: 0.047424 ns (at most 0.044444), averager.g_sram[2].memory.rdata[70]$_DFF_P_/CLK ...
+    fail slew/func/SS: 4 pins over; worst _128515_/B 0.7535 ns (at most 0.32)
+
+The crossing failure came from the shift mode's free ``scan_en``: the
+reset pins, passed straight through in test mode, now reach functional
+registers there. The test-mode reset entry now names shift as well, and
+``signoff run --only crossings`` on the same layout passed 16 of 16. The
+slew and port-window misses stay open in ``signoff/pending``; each needs a
+change on the routed layout (a larger driver for the ``test_mode``
+inverter, and the read registers' clock lead), which was not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``release-2``)
+     - ``repair-1``
+   * - worst setup / hold
+     - +4.9 / +1.4 ps
+     - +7.9 / +6.1 ps
+   * - clk insertion, slow corner
+     - 543.4 ps
+     - 470.2 ps
+   * - register skew, slow / fast
+     - 85.7 / 87.0 ps
+     - 95.7 / 60.5 ps
+   * - power at the workload
+     - 104.15 mW
+     - 103.8 mW
+   * - synthesized cells
+     - 106,018
+     - 107,440

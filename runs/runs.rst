@@ -239,11 +239,12 @@ the router's markers.
      - 56,385
    * - `repair-1 <repair-1.rst>`_
      - 81875b0
-     - synthesis to GDS with the four repairs, flow of release 1.1; the
-       ECO's last reading setup +7.0 ps, hold +6.2 ps (not sign-off's)
-     -
-     -
-     -
+     - synthesis to GDS with the four repairs, flow of release 1.1;
+       sign-off FAIL on crossings (mended after), the slew of one net and
+       the port window (both pending)
+     - +7.9
+     - 0
+     - +6.1
      - 0
      - 0
      - 56,385

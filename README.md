@@ -11,13 +11,13 @@ one flat block, `beam_selector`, in ASAP7 at 1.125 GHz.
 
 ![Cells of the routed block coloured by unit, the nine SRAMs outlined and named](runs/img/units.png)
 
-The routed block of run `route-8` with its cells coloured by unit
+The routed block of run `repair-1` with its cells coloured by unit
 (`make units-picture`, `scripts/units_picture.py`): ingest along the west
 edge and the column module north-west, the row SRAMs in two columns with the
 snapshot store and crossbar between them, row lane 0 along the south, row
 lane 1 and the accumulators in the middle, and the averager's three SRAMs in
-the east with top-k and the report north of them. The routed layout of the
-same run, drawn from its GDS, is `runs/img/routed.png`.
+the east with top-k and the report north of them. The routed layout of
+run `route-8`, drawn from its GDS, is `runs/img/routed.png`.
 
 ## Status
 
@@ -35,9 +35,26 @@ below):
 
 The testbench has a check for each of the three RTL faults that fails on
 release 1.1's RTL and passes on main's. Main's RTL also has the ring
-tail's carry-select adds. A layout of main from synthesis (run
-`repair-1`) has not yet been signed off: no figure below comes from it.
-The figures below are release 1.1's unless a row names a run of main.
+tail's carry-select adds.
+
+Main was laid out from synthesis with release 1.1's flow (run `repair-1`,
+`runs/repair-1.rst`, RTL of 81875b0) and signed off with `make signoff
+SIGNOFF_ARGS=--record`: **SIGNOFF FAIL**, 26 checks passing and three
+failing. `crossings` failed on the shift mode, which now sees the reset
+pins' functional paths; the entry was mended (commit after the run) and
+`signoff run --only crossings` on the same layout then passed 16 of 16.
+Two stay open in `signoff/pending`: `electrical` (4 pins on the
+`test_mode` inverter's net at 0.75 ns of slew against 0.32 ns) and
+`clocks` (10 of 337 port registers up to 47.4 ps ahead of the mean
+against 44.4 ps, the average SRAMs' read registers). Both need an ECO with
+a route that this session did not have. Setup +7.9 ps and hold +6.1 ps in
+every mode and corner, register skew 95.7 ps (slow) and 60.5 ps (fast),
+insertion 470.2 ps, 103.8 mW, IR within bounds, DRC, LVS, equivalence,
+gate-level bench and mutants pass. Its placement ran beside an accidental
+second placement (see the run record), so a clean rebuild is not known
+to repeat it. The views in `views/` and `runs/signoff.csv` are
+`repair-1`'s. The table below gives release 1.1's figures unless a row
+names a run of main.
 
 Release 1.1 is commit 2610a03 (run `release-2`, `runs/release-2.rst`):
 one `make signoff SIGNOFF_ARGS=--record` on a clean clone of it, on a
