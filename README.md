@@ -123,8 +123,9 @@ estimate of 50,000, but the symbol then takes 32,892 cycles against the
 ## Release 1.2 targets
 
 Release 1.2 is to recover the power and area that the clock tree costs,
-with the function unchanged. None of it is built yet: main has the RTL
-change and two runs to global route. The tree plan in the design
+with the function unchanged. None of it is built yet: the main column
+gives run `repair-1`, which used release 1.1's flow for the repairs, and
+the clock-tree work waits until they are signed off. The tree plan in the design
 specification (Clock tree, Tree plan for release 1.2) gives release
 1.1's tree by group, gate and level, the steps, the aims and the
 hold-buffer budget by class; its per-group predictions of insertion and
@@ -133,13 +134,13 @@ skew are not made yet, and no planned tree has been built.
 | figure | release 1.1 (`release-2`) | release 1.2 target | main |
 |---|---|---|---|
 | hold buffers (`make hold-buffers`) | 9,895, 8.5% of cells | at most 5%, from a budget per class in the tree plan | not routed; 5,883 at the tree stage (`rtl-1`; release 1.1's run: 7,044) |
-| insertion, slow corner (`make clock-tree`) | 543.4 ps | at most 420 ps | not routed |
-| register skew, slow / fast | 85.7 / 87.0 ps | at most 70 ps at each | not routed |
+| insertion, slow corner (`make clock-tree`) | 543.4 ps | at most 420 ps | 470.2 ps (`repair-1`, release 1.1's flow) |
+| register skew, slow / fast | 85.7 / 87.0 ps | at most 70 ps at each | 95.7 / 60.5 ps (`repair-1`) |
 | clock network power at the workload, typical corner | 26.8 mW (sign-off `pass6`) | at most 24 mW | not routed |
-| total power at the workload | 104.1 mW | lower, and stated | not routed |
-| worst hold, fast corner, every mode | +1.4 ps | at least +4 ps | not routed |
-| worst setup, every mode and corner | +4.9 ps | not negative | -0.6 ps at global route (`rtl-1`) |
-| placed and routed cells | 116,732 | fewer | not routed; 106,370 synthesized (release 1.1: 106,018) |
+| total power at the workload | 104.1 mW | lower, and stated | 103.8 mW (`repair-1`) |
+| worst hold, fast corner, every mode | +1.4 ps | at least +4 ps | +6.1 ps (`repair-1`) |
+| worst setup, every mode and corner | +4.9 ps | not negative | +7.9 ps (`repair-1`) |
+| placed and routed cells | 116,732 | fewer | 114,799 (`repair-1`, `make slvt-share`) |
 
 ## Release
 
