@@ -99,5 +99,11 @@ export ECO_SWAP_MARGIN_PS = 6
 export ECO_SKEW_TARGET_PS = 94
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Patch
+# Port registers further than this ahead of the clock's mean arrival at any corner get a
+# clock buffer (flow/eco_patch.tcl): sign-off's window is 44.4 ps, and the route of the
+# new nets moves the arrivals by a few ps after the estimate.
+export PATCH_WINDOW_PS = 36
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl

@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # instead on a digest of its own section of flow/config.mk and of its scripts, which
 # changes only with their content.
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
-FLOW_SECTIONS = Synthesis|Floorplan|Macro placement|Taps|Power grid|Placement|Clock tree|Global route|Detailed route|ECO|Final report
+FLOW_SECTIONS = Synthesis|Floorplan|Macro placement|Taps|Power grid|Placement|Clock tree|Global route|Detailed route|ECO|Patch|Final report
 synth_inputs = $(FLOW_RTL)
 # The flow's constraints are constraints/flow.sdc and the files that it sources
 FLOW_SDC = constraints/flow.sdc $(shell sed -n 's/^source \(constraints\/[^ ]*\)$$/\1/p' constraints/flow.sdc)
@@ -37,6 +37,7 @@ cts_inputs = flow/pre_cts.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/cl
 grt_inputs = flow/post_grt.tcl
 route_inputs =
 eco_inputs = flow/eco_extract.tcl flow/eco.tcl flow/eco_skew.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/port_hold.tcl
+patch_inputs = flow/eco_extract.tcl flow/eco_patch.tcl flow/eco_patch_route.tcl flow/port_hold.tcl flow/eco_swap.tcl
 final_inputs = flow/final_rc.tcl
 
 $(FLOW_STAMPS)/%.digest: FORCE
@@ -56,6 +57,7 @@ section_cts = Clock tree
 section_grt = Global route
 section_route = Detailed route
 section_eco = ECO
+section_patch = Patch
 section_final = Final report
 
 # Stages
@@ -89,7 +91,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.digest
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.digest
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# The ECO on the routed database writes the stage's result in place of the flow's copy.
+# The ECO on the routed database writes the stage's result, which the patch then takes to
+# the flow's routed database.
 # Each pass extracts the routed database in one session and times it in another (the
 # first pass at the slow and fast corners, the later ones at the typical corner too).
 # Unless the guard is met, the first pass repairs in full and its detailed route runs in
@@ -97,7 +100,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/rou
 # the whole design again; the later passes swap threshold voltages, which needs no route.
 # The ORFS run target does not pass on a session's exit status, so each pass must leave
 # its status file and database, or the stage fails.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.digest
+$(FLOW_RESULTS)/5_5_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.digest
 	rm -f $(FLOW_RESULTS)/5_4_eco_* $(FLOW_RESULTS)/5_5_eco_*
 	passes=$$(sed -n 's/^export ECO_PASSES = //p' flow/config.mk); \
 	input=5_3_fillcell; \
@@ -119,19 +122,35 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	  test -s $(FLOW_RESULTS)/5_5_eco_$$pass.odb || { echo "ECO pass $$pass left no database"; exit 1; }; \
 	  input=5_5_eco_$$pass; \
 	done; \
-	cp $(FLOW_RESULTS)/5_4_eco_$$pass.sdc $(FLOW_RESULTS)/5_route.sdc; \
-	cp $(FLOW_RESULTS)/$$input.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco_$$pass.sdc $(FLOW_RESULTS)/5_5_eco.sdc; \
+	cp $(FLOW_RESULTS)/$$input.odb $(FLOW_RESULTS)/5_5_eco.odb
+
+# The patch on the ECO's result: the slew limit and the port window (flow/eco_patch.tcl),
+# on an extraction of its own, then a route of the nets that it changed in a session of
+# its own (flow/eco_patch_route.tcl). Each session must leave its file, or the stage fails.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_STAMPS)/patch.digest
+	rm -f $(FLOW_RESULTS)/5_4_eco_patch.spef $(FLOW_RESULTS)/5_6_patch* $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_patch_extract \
+	    ECO_PASS=patch ECO_INPUT=5_5_eco
+	test -s $(FLOW_RESULTS)/5_4_eco_patch.spef || { echo "patch: no SPEF"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_6_patch \
+	    CORNERS="slow fast typical" PATCH_INPUT=5_5_eco
+	test -s $(FLOW_RESULTS)/5_6_patch_placed.odb || { echo "patch: no database"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_6_patch_route
+	test -s $(FLOW_RESULTS)/5_route.odb || { echo "patch: no routed database"; exit 1; }
+	cp $(FLOW_RESULTS)/5_6_patch.sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.digest
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-.PHONY: synth floorplan place cts grt route final check-floorplan mode-timing port-clock scan-enable FORCE
+.PHONY: synth floorplan place cts grt eco route final check-floorplan mode-timing port-clock scan-enable FORCE
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_5_eco.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
 # Checks and reports on the placed design
