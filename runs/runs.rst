@@ -248,3 +248,14 @@ the router's markers.
      - 0
      - 0
      - 56,385
+   * - `patch-1 <patch-1.rst>`_
+     - 81875b0
+     - ``repair-1``'s ECO result, then the patch stage (slew repair of the
+       ``test_mode`` inverter's net, clock buffers for 12 early port
+       registers, hold), its route, GDS; slew and port window pass
+     - +7.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 56,385

@@ -11,7 +11,7 @@ one flat block, `beam_selector`, in ASAP7 at 1.125 GHz.
 
 ![Cells of the routed block coloured by unit, the nine SRAMs outlined and named](runs/img/units.png)
 
-The routed block of run `repair-1` with its cells coloured by unit
+The routed block of run `patch-1` with its cells coloured by unit
 (`make units-picture`, `scripts/units_picture.py`): ingest along the west
 edge and the column module north-west, the row SRAMs in two columns with the
 snapshot store and crossbar between them, row lane 0 along the south, row
@@ -37,23 +37,33 @@ The testbench has a check for each of the three RTL faults that fails on
 release 1.1's RTL and passes on main's. Main's RTL also has the ring
 tail's carry-select adds.
 
-Main was laid out from synthesis with release 1.1's flow (run `repair-1`,
-`runs/repair-1.rst`, RTL of 81875b0) and signed off with `make signoff
-SIGNOFF_ARGS=--record`: **SIGNOFF FAIL**, 26 checks passing and three
-failing. `crossings` failed on the shift mode, which now sees the reset
-pins' functional paths; the entry was mended (commit after the run) and
-`signoff run --only crossings` on the same layout then passed 16 of 16.
-Two stay open in `signoff/pending`: `electrical` (4 pins on the
-`test_mode` inverter's net at 0.75 ns of slew against 0.32 ns) and
-`clocks` (10 of 337 port registers up to 47.4 ps ahead of the mean
-against 44.4 ps, the average SRAMs' read registers). Both need an ECO with
-a route that this session did not have. Setup +7.9 ps and hold +6.1 ps in
-every mode and corner, register skew 95.7 ps (slow) and 60.5 ps (fast),
-insertion 470.2 ps, 103.8 mW, IR within bounds, DRC, LVS, equivalence,
-gate-level bench and mutants pass. Its placement ran beside an accidental
-second placement (see the run record), so a clean rebuild is not known
-to repeat it. The views in `views/` and `runs/signoff.csv` are
-`repair-1`'s. The table below gives release 1.1's figures unless a row
+Main's layout is run `patch-1` (`runs/patch-1.rst`): run `repair-1`
+(`runs/repair-1.rst`, RTL of 81875b0, laid out from synthesis with
+release 1.1's flow) with the flow's new patch stage on its routed
+database (`flow/eco_patch.tcl`, 20b8c23). The patch repairs each net
+over the slew limit on the extraction, which the ECO's `repair_design`
+cannot see since it reads no extraction (on `repair-1`, the 230 um net
+of the `test_mode` inverter at 0.75 ns against 0.32 ns), gives a clock
+buffer to each port register more than 36 ps ahead of the clock's mean
+arrival (on `repair-1`, twelve registers on seven clock nets, up to 47.4
+ps ahead against sign-off's 44.4 ps), mends the hold that this costs,
+and routes only the changed nets. `make signoff SIGNOFF_ARGS=--record`
+on it read SIGNOFF FAIL only because `signoff/pending` still held the two
+rows for these checks, under which nothing failed: 27 checks passed, and
+every item of `electrical` and `clocks` but those rows passed (worst
+slew 0.293 ns, port registers within 26.0 ps of the mean). The rows were
+taken out and `make signoff` ran again on the same layout:
+**SIGNOFF PASS**, 30 checks passing (`record` 19 of 19, every figure
+equal to the first run's) and `frozen`, `antenna`, `levels` and
+`faults` with nothing to judge, and every own check passed, so the
+target exited 0.
+Setup +7.7 ps and hold +5.9 ps in every mode and corner, register skew
+69.9 ps (slow) and 58.1 ps (fast), insertion 470.2 ps, 103.81 mW; every
+own check passed. `repair-1`'s placement ran beside an accidental second
+placement (see its record), and `patch-1` ran on `repair-1`'s build, so a
+clean rebuild from this checkout has not yet been run and is not known to
+give the same layout. The views in `views/` and `runs/signoff.csv` are
+`patch-1`'s. The table below gives release 1.1's figures unless a row
 names a run of main.
 
 Release 1.1 is commit 2610a03 (run `release-2`, `runs/release-2.rst`):
@@ -124,8 +134,9 @@ estimate of 50,000, but the symbol then takes 32,892 cycles against the
 
 Release 1.2 is to recover the power and area that the clock tree costs,
 with the function unchanged. None of it is built yet: the main column
-gives run `repair-1`, which used release 1.1's flow for the repairs, and
-the clock-tree work waits until they are signed off. The tree plan in the design
+gives run `patch-1`, which used release 1.1's flow and the patch stage
+for the repairs, and the clock-tree work waits until they are signed off
+from a clean checkout. The tree plan in the design
 specification (Clock tree, Tree plan for release 1.2) gives release
 1.1's tree by group, gate and level, the steps, the aims and the
 hold-buffer budget by class; its per-group predictions of insertion and
@@ -133,14 +144,14 @@ skew are not made yet, and no planned tree has been built.
 
 | figure | release 1.1 (`release-2`) | release 1.2 target | main |
 |---|---|---|---|
-| hold buffers (`make hold-buffers`) | 9,895, 8.5% of cells | at most 5%, from a budget per class in the tree plan | not routed; 5,883 at the tree stage (`rtl-1`; release 1.1's run: 7,044) |
-| insertion, slow corner (`make clock-tree`) | 543.4 ps | at most 420 ps | 470.2 ps (`repair-1`, release 1.1's flow) |
-| register skew, slow / fast | 85.7 / 87.0 ps | at most 70 ps at each | 95.7 / 60.5 ps (`repair-1`) |
-| clock network power at the workload, typical corner | 26.8 mW (sign-off `pass6`) | at most 24 mW | not routed |
-| total power at the workload | 104.1 mW | lower, and stated | 103.8 mW (`repair-1`) |
-| worst hold, fast corner, every mode | +1.4 ps | at least +4 ps | +6.1 ps (`repair-1`) |
-| worst setup, every mode and corner | +4.9 ps | not negative | +7.9 ps (`repair-1`) |
-| placed and routed cells | 116,732 | fewer | 114,799 (`repair-1`, `make slvt-share`) |
+| hold buffers (`make hold-buffers`) | 9,895, 8.5% of cells | at most 5%, from a budget per class in the tree plan | 6,538 of 114,827 cells, 5.7% (`patch-1`); 5,883 at the tree stage of `rtl-1` (release 1.1's run: 7,044) |
+| insertion, slow corner (`make clock-tree`) | 543.4 ps | at most 420 ps | 470.2 ps (`patch-1`, release 1.1's flow and the patch) |
+| register skew, slow / fast | 85.7 / 87.0 ps | at most 70 ps at each | 69.9 / 58.1 ps (`patch-1`; the seven sample port registers that the patch delayed had been the earliest, 95.7 ps in `repair-1`) |
+| clock network power at the workload, typical corner | 26.8 mW (sign-off `pass6`) | at most 24 mW | 26.86 mW (`patch-1`, sign-off figure `clock_power_mw`) |
+| total power at the workload | 104.1 mW | lower, and stated | 103.81 mW (`patch-1`) |
+| worst hold, fast corner, every mode | +1.4 ps | at least +4 ps | +5.9 ps (`patch-1`) |
+| worst setup, every mode and corner | +4.9 ps | not negative | +7.7 ps (`patch-1`) |
+| placed and routed cells | 116,732 | fewer | 114,818 (`patch-1`, `make slvt-share`) |
 
 ## Release
 
@@ -200,7 +211,8 @@ routing, the ECO on extracted parasitics in passes (extraction in a
 session of its own, constraints read after the parasitics as sign-off reads
 them, a full repair and route, then threshold-voltage swaps of gates,
 registers and, last, clock cells, which need no route, each pass timed at
-three corners), fill and GDS; the power grid; the hand-off views with their
+three corners), the patch after it (slew repair on the extraction, clock
+buffers for early port registers, hold, an incremental route), fill and GDS; the power grid; the hand-off views with their
 read-back checks (models built without the port drives and loads) and the
 test-program files (`make handoff`, `views/`, `test/`); the project's own
 checks, each seen to fail on its bad input (`make netlist-selftest`,
@@ -218,6 +230,11 @@ ps in both).
 
 Open and not a sign-off item:
 
+- main's layout has not been rebuilt by one `make signoff` from a clean
+  checkout: `patch-1` ran the new patch stage on `repair-1`'s build, whose
+  placement ran beside an accidental second placement, so release 1.1's
+  clean-checkout sign-off is the last one. A clean rebuild takes about six
+  hours at 8 threads;
 - the instance count, 106,018 synthesized and 116,732 placed and routed
   against the estimate of about 50,000 (`LANES = 1` gives 88,356 cells but
   32,892 cycles a symbol);
@@ -345,7 +362,7 @@ checkout took 6 h 4 min: 4 h 53 min to GDS, 13 min for the views and
 |---|---|
 | `bash .ci/run` | the landing checks (the test command): model self-check, vectors equal to the generator's, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run --early` on the placed database and `make layout-selftest`, in two lanes of four threads (838 s from a clean clone of 81711ce) |
 | `make function` | `signoff run signoff/beam_selector.toml --only lock,design,bench,coverage,mutants` |
-| `make synth` ... `make final` | flow stages (`place`, `cts`, `grt`, `route`, `final`), each restarted only when its inputs' content changes; `route` ends with the ECO's passes |
+| `make synth` ... `make final` | flow stages (`place`, `cts`, `grt`, `eco`, `route`, `final`), each restarted only when its inputs' content changes; `eco` is the ECO's passes, and `route` ends with the patch on their result (slew repair, port-window clock buffers, hold, and a route of the changed nets) |
 | `make signoff [SIGNOFF_ARGS=--record]` | the layout to GDS, the hand-off views (4 jobs), then `signoff run` with the own checks beside it; fails if any of them fails |
 | `make handoff` | GDS, LEF abstract, Liberty models (func, shift, capture at three corners), netlists, SPEF and SDC into `build/handoff/`, and the test-program files into `build/handoff/test/` |
 | `make handoff-check`, `handoff-selftest` | each view read back; the checks on their bad inputs |
