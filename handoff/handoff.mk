@@ -115,9 +115,12 @@ $(HANDOFF_WORK)/models/beam_selector_%.lib: $(HANDOFF_DIR)/sdc/beam_selector_%.s
 
 .SECONDARY: $(HANDOFF_MODELS)
 
-$(HANDOFF_DIR)/lib/beam_selector_%.lib: $(HANDOFF_WORK)/models/beam_selector_%.lib
+# OpenSTA writes a pin's timing groups in an order of its clocks that changes from one
+# session to the next, so the handed-off model takes them in a fixed order
+# (handoff/order_timing.py), and a rebuild of the same layout gives the same file.
+$(HANDOFF_DIR)/lib/beam_selector_%.lib: $(HANDOFF_WORK)/models/beam_selector_%.lib handoff/order_timing.py
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 handoff/order_timing.py $< $@
 
 # Checks
 # Each view is read back: the LEF against the database, the netlists in Yosys against
@@ -264,6 +267,15 @@ handoff-selftest:
 	    HANDOFF_LIB_FILE=$(HANDOFF_SELFTEST)/truncated.lib \
 	    HANDOFF_NETLIST=$(HANDOFF_SELFTEST)/views/verilog/beam_selector.v HANDOFF_TOLERANCE_PS=3 \
 	    HANDOFF_CHECK_WORK=$(HANDOFF_SELFTEST) sta -no_splash -exit handoff/check_model.tcl,FAIL: model func_slow cannot be read)
+	$(call handoff_expect_failure,order_truncated,python3 handoff/order_timing.py \
+	    $(HANDOFF_SELFTEST)/truncated.lib $(HANDOFF_SELFTEST)/ordered.lib,is not closed)
+	$(call handoff_expect_pass,order_pclk_first,python3 handoff/order_timing.py \
+	    $(HANDOFF_CASES)/scan_en_pclk_first.lib $(HANDOFF_SELFTEST)/pclk_first.lib)
+	$(call handoff_expect_pass,order_tck_first,python3 handoff/order_timing.py \
+	    $(HANDOFF_CASES)/scan_en_tck_first.lib $(HANDOFF_SELFTEST)/tck_first.lib)
+	$(call handoff_expect_failure,order_moves,cmp $(HANDOFF_CASES)/scan_en_tck_first.lib \
+	    $(HANDOFF_SELFTEST)/tck_first.lib,differ)
+	$(call handoff_expect_pass,order_equal,cmp $(HANDOFF_SELFTEST)/pclk_first.lib $(HANDOFF_SELFTEST)/tck_first.lib)
 	$(call handoff_expect_pass,model_fast,$(HANDOFF_PROBE_CASE) HANDOFF_LIB_FILE=$(HANDOFF_CASES)/func_fast.lib \
 	    sta -no_splash -exit handoff/check_model.tcl)
 	$(call handoff_expect_failure,model_clock_driver,$(HANDOFF_PROBE_CASE) \
