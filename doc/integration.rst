@@ -20,10 +20,12 @@ slack (fast corner), and every own check passes, ``make clock-tree``
 included, so ``route-8`` is signed off. Release 1.1 (run ``release-2``,
 one ``make signoff`` from a clean checkout of commit 2610a03) rebuilt the
 layout of ``route-8`` with the same sign-off figures, and is signed off
-in full. The hand-off views in ``views/`` are ``route-8``'s, which the
-views rebuilt in ``release-2`` equal. Each table names its run, so that a later run replaces
-the figures one table at a time; the tables that still name ``route-7``
-or ``pass6`` have not been read again on ``route-8``.
+in full. The hand-off views in ``views/`` are those of run ``patch-1``,
+main's layout after release 1.1 with the RTL repairs (the views' README
+gives their read-back figures). Each table names its run, so that a later
+run replaces the figures one table at a time; the tables that still name
+``route-7`` or ``pass6`` have not been read again on ``route-8``, and none
+has been read again on ``patch-1``.
 
 Hand-off
 --------

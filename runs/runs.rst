@@ -259,3 +259,14 @@ the router's markers.
      - 0
      - 0
      - 56,385
+   * - `rebuild-1 <rebuild-1.rst>`_
+     - 81875b0
+     - one ``make signoff`` from a clean checkout of main (6c450ee):
+       synthesis to GDS, ECO and patch, views and sign-off; the layout of
+       ``patch-1``, byte for byte; SIGNOFF PASS
+     - +7.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 56,385

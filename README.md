@@ -37,33 +37,31 @@ The testbench has a check for each of the three RTL faults that fails on
 release 1.1's RTL and passes on main's. Main's RTL also has the ring
 tail's carry-select adds.
 
-Main's layout is run `patch-1` (`runs/patch-1.rst`): run `repair-1`
-(`runs/repair-1.rst`, RTL of 81875b0, laid out from synthesis with
-release 1.1's flow) with the flow's new patch stage on its routed
-database (`flow/eco_patch.tcl`, 20b8c23). The patch repairs each net
-over the slew limit on the extraction, which the ECO's `repair_design`
-cannot see since it reads no extraction (on `repair-1`, the 230 um net
-of the `test_mode` inverter at 0.75 ns against 0.32 ns), gives a clock
-buffer to each port register more than 36 ps ahead of the clock's mean
-arrival (on `repair-1`, twelve registers on seven clock nets, up to 47.4
-ps ahead against sign-off's 44.4 ps), mends the hold that this costs,
-and routes only the changed nets. `make signoff SIGNOFF_ARGS=--record`
-on it read SIGNOFF FAIL only because `signoff/pending` still held the two
-rows for these checks, under which nothing failed: 27 checks passed, and
-every item of `electrical` and `clocks` but those rows passed (worst
-slew 0.293 ns, port registers within 26.0 ps of the mean). The rows were
-taken out and `make signoff` ran again on the same layout:
-**SIGNOFF PASS**, 30 checks passing (`record` 19 of 19, every figure
-equal to the first run's) and `frozen`, `antenna`, `levels` and
-`faults` with nothing to judge, and every own check passed, so the
-target exited 0.
-Setup +7.7 ps and hold +5.9 ps in every mode and corner, register skew
-69.9 ps (slow) and 58.1 ps (fast), insertion 470.2 ps, 103.81 mW; every
-own check passed. `repair-1`'s placement ran beside an accidental second
-placement (see its record), and `patch-1` ran on `repair-1`'s build, so a
-clean rebuild from this checkout has not yet been run and is not known to
-give the same layout. The views in `views/` and `runs/signoff.csv` are
-`patch-1`'s. The table below gives release 1.1's figures unless a row
+Main's layout is run `rebuild-1` (`runs/rebuild-1.rst`), made by `make
+signoff` from a clean clone of main at 8 threads. The clone began at
+d12a027 and was fast-forwarded to 6c450ee, which changes only the patch
+route's retry, before the patch stage ran; it rebuilt synthesis to GDS in
+4 h 41 min, the ECO's passes and the patch stage included. Its first
+sign-off (`--record`) failed only `rebuilt`: three shift models gave their
+clocks' timing groups in another order than the committed ones, with the
+same content. Since 4d2bb0c `make handoff` writes them in a fixed order.
+With the clone at that commit, `make signoff` on the same build read
+**SIGNOFF PASS**, 30 checks passing (`rebuilt` 10 of 10, `record` 19 of
+19, `electrical` 25 of 25, `clocks` 44 of 44), and every own check
+passed, so the target exited 0. Its layout equals that of run `patch-1`
+(`runs/patch-1.rst`), databases byte for byte from synthesis to the final
+one. The patch stage (`flow/eco_patch.tcl`) runs after the ECO: it
+repairs each net over the slew limit on the extraction, which the ECO's
+`repair_design` cannot see since it reads no extraction (here the 230 um
+net of the `test_mode` inverter, 0.75 ns against 0.32 ns before it),
+gives a clock buffer to each port register more than 36 ps ahead of the
+clock's mean arrival (twelve registers on seven clock nets, up to 47.4 ps
+ahead against sign-off's 44.4 ps), mends the hold that this costs, and
+routes only the changed nets. Setup +7.7 ps and hold +5.9 ps in every
+mode and corner, worst slew 0.293 ns, port registers within 26.0 ps of
+the mean, register skew 69.9 ps (slow) and 58.1 ps (fast), insertion
+470.2 ps, 103.81 mW. The views in `views/` and `runs/signoff.csv` are
+this layout's. The table below gives release 1.1's figures unless a row
 names a run of main.
 
 Release 1.1 is commit 2610a03 (run `release-2`, `runs/release-2.rst`):
@@ -124,7 +122,7 @@ run.
 | instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 116,732 placed and routed | `release-2` |
 | starting utilization | 53% | 52.79% (53.17% with taps), 55.70% routed (56.09% with taps) | `make utilization` in `release-2` |
 | die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `release-2` |
-| landing checks | about 20 minutes | 1,309 s, 7 of 7 steps pass, from a clean clone of aeae2df (main, with the new RTL); 1,254 s from a clean clone of 79b306b beside a sign-off run (1,058 s from c25f969 beside an ECO; 838 s from 81711ce with only the mutant proofs beside it) | `.ci/run` |
+| landing checks | about 20 minutes | 1,152 s, 7 of 7 steps pass, from a clean clone of 6c450ee beside the detailed route of `rebuild-1`; 1,309 s from a clean clone of aeae2df (main, with the new RTL); 1,254 s from a clean clone of 79b306b beside a sign-off run (1,058 s from c25f969 beside an ECO; 838 s from 81711ce with only the mutant proofs beside it) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
@@ -135,8 +133,8 @@ estimate of 50,000, but the symbol then takes 32,892 cycles against the
 Release 1.2 is to recover the power and area that the clock tree costs,
 with the function unchanged. None of it is built yet: the main column
 gives run `patch-1`, which used release 1.1's flow and the patch stage
-for the repairs, and the clock-tree work waits until they are signed off
-from a clean checkout. The tree plan in the design
+for the repairs, and whose layout run `rebuild-1` rebuilt from a clean
+checkout. The tree plan in the design
 specification (Clock tree, Tree plan for release 1.2) gives release
 1.1's tree by group, gate and level, the steps, the aims and the
 hold-buffer budget by class; its per-group predictions of insertion and
@@ -218,7 +216,8 @@ test-program files (`make handoff`, `views/`, `test/`); the project's own
 checks, each seen to fail on its bad input (`make netlist-selftest`,
 `layout-selftest`, `handoff-selftest`, `formal-selftest`); one `make
 signoff` from a clean checkout that rebuilds all of it (`release-1`,
-`release-2`), and releases 1.0 and 1.1; the register skew, by the ECO's delay buffers on the early
+`release-2`, and `rebuild-1` for main with the patch stage), and releases
+1.0 and 1.1; the register skew, by the ECO's delay buffers on the early
 clock branches (`route-8`: 85.7 and 87.0 ps against 100 ps). Setup and
 hold are met in every mode and corner (`route-8`); the sample port's
 window, which failed sign-off on 66 endpoints in `route-4`, is met since
@@ -230,11 +229,10 @@ ps in both).
 
 Open and not a sign-off item:
 
-- main's layout has not been rebuilt by one `make signoff` from a clean
-  checkout: `patch-1` ran the new patch stage on `repair-1`'s build, whose
-  placement ran beside an accidental second placement, so release 1.1's
-  clean-checkout sign-off is the last one. A clean rebuild takes about six
-  hours at 8 threads;
+- two paths of the patch stage have not run on a layout: the
+  threshold-voltage swap for setup (setup stayed above the guard in
+  `patch-1` and `rebuild-1`), and the route's DRT-1231 retry, which only a
+  probe with a stand-in router has exercised (`runs/rebuild-1.rst`);
 - the instance count, 106,018 synthesized and 116,732 placed and routed
   against the estimate of about 50,000 (`LANES = 1` gives 88,356 cells but
   32,892 cycles a symbol);
@@ -353,8 +351,9 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`
 and ABC, Verilator, Icarus Verilog, KLayout with its Python module and
 Python 3 with NumPy. A routed run needs about 45 GB of memory in detailed
 routing and in the ECO's route. At 8 threads, `make signoff` from a clean
-checkout took 6 h 4 min: 4 h 53 min to GDS, 13 min for the views and
-58 min for sign-off with the own checks beside it (run `release-1`).
+checkout took 5 h 28 min: 4 h 41 min to GDS, the patch stage's hour
+included, 10 min for the views and 38 min for sign-off with the own checks
+beside it (run `rebuild-1`).
 
 ## Use
 
