@@ -18,7 +18,14 @@ cases:
 cases-check:
 	rm -rf build/cases
 	CASES_DIR=build/cases python3 model/gen_cases.py
-	diff -r -q tests/cases build/cases --exclude=README.rst --exclude='layout_*' --exclude='netlist_*' --exclude='handoff_*'
+	diff -r -q tests/cases build/cases --exclude=README.rst --exclude='layout_*' --exclude='netlist_*' --exclude='handoff_*' \
+	  --exclude='bench_*'
+
+# The top bench on copies of the RTL with one fault injected each (tests/cases/bench_injected):
+# each fault's run must pass on the RTL as it is and fail on the copy
+.PHONY: bench-injected
+bench-injected:
+	python3 tb/inject_fault.py --out build/injected
 
 # Sign-off checks that need only the sources
 .PHONY: function early

@@ -950,7 +950,13 @@ specification (16 ``clk`` cycles, 4 ``pclk`` cycles and 10 ns).
      - ``reset_core``
      - ``rst_n`` for 16 cycles at each beat of a snapshot and at each rank of
        a report beat. The reports restart at sequence number 0 and CONFIG
-       keeps its value.
+       keeps its value. Then ``rst_n`` in each cycle from the last beat of
+       the case's first band to the first beat of its report (59 cycles, as
+       the run prints it), the span in which the band's sums pass to the
+       hand-over register; after each, no report beat may come before an
+       input beat is sent, and the case then runs again from its start.
+       Each pass must take the band's beats in the same number of cycles
+       as the pass that measured the span.
    * - ``presetn`` alone in traffic
      - ``reset_apb``
      - ``presetn`` for 4 ``pclk`` cycles in traffic, and while the core runs
