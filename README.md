@@ -35,7 +35,11 @@ below):
 
 The testbench has a check for each of the three RTL faults that fails on
 release 1.1's RTL and passes on main's. Main's RTL also has the ring
-tail's carry-select adds.
+tail's carry-select adds. Since 607521e `reset_core` also resets the
+core in each cycle in which a band's sums pass to the hand-over register,
+and `make bench-injected` shows that run failing on a copy of the RTL
+whose hand-over capture flag is left out of `rst_n`
+(`tests/cases/bench_injected`).
 
 Main's layout is run `rebuild-1` (`runs/rebuild-1.rst`), made by `make
 signoff` from a clean clone of main at 8 threads. The clone began at
@@ -99,7 +103,7 @@ run.
 |---|---|---|---|
 | 273-PRB symbol, first beat to last report | under 20,000 cycles | 19,759 cycles | `route-8` (bench on RTL) |
 | testbench on RTL | 12 runs pass | 12 of 12 (17 of 17 items); 4 more reset runs and `bist_restart` pass in the coverage and mutant checks | `route-8`, `bist-restart` |
-| coverage, lines / branches | 90% / 90% | 99.3% / 96.4% | `route-8` |
+| coverage, lines / branches | 90% / 90% | 99.3% / 96.6% (`route-8`: 99.3% / 96.4%) | `make function` in the landing checks of 607521e |
 | mutants, all / control | 85% / 70% | main (the draw moves with the RTL): 29 of 30 (96.7%) / 16 of 20 (80.0%) by the twelve runs alone; survivors 11, 95, 96, 97 and 101; 11 and 101 proved equivalent (`make formal-mutants`), 95's proof gave no verdict in 1,200 s beside a detailed route (it had proved equivalent before), 96 and 97 survive. Release 1.1: 29 of 30 / 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on 3d7869d (release 1.1: `bist-restart`) |
 | setup, routed, every mode and corner | not negative | met, worst +4.9 ps (slow corner, at `ingest.pin_user_q[6]` from `s_axis_tuser[6]`), +129.8 ps (fast), +85.4 ps (typical); `shift` +579.0 ps | `release-2`, as `route-8` (`release-1`: +6.7 ps) |
 | hold, routed, every mode and corner | not negative | met, worst +1.4 ps (fast corner, at `accumulator.g_lane[1].g_position[4].sum_q[62]` from `lanes[1].squarer.beam[4].total[21]`), +6.8 ps (slow), +11.1 ps (typical), in every mode | `release-2`, as `route-8` (`release-1`: +2.2 ps) |
@@ -122,7 +126,7 @@ run.
 | instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 116,732 placed and routed | `release-2` |
 | starting utilization | 53% | 52.79% (53.17% with taps), 55.70% routed (56.09% with taps) | `make utilization` in `release-2` |
 | die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `release-2` |
-| landing checks | about 20 minutes | 1,152 s, 7 of 7 steps pass, from a clean clone of 6c450ee beside the detailed route of `rebuild-1`; 1,309 s from a clean clone of aeae2df (main, with the new RTL); 1,254 s from a clean clone of 79b306b beside a sign-off run (1,058 s from c25f969 beside an ECO; 838 s from 81711ce with only the mutant proofs beside it) | `.ci/run` |
+| landing checks | about 20 minutes | 2,005 s, 7 of 7 steps pass, from a clean clone of 607521e on another machine, `make bench-injected` beside it for its first 7 minutes; synthesis took 7 min 44 s and global placement 10 min 57 s of the 1,569 s that the flow through placement took (`make function` 786 s); 1,152 s from a clean clone of 6c450ee beside the detailed route of `rebuild-1`; 1,309 s from a clean clone of aeae2df (main, with the new RTL); 1,254 s from a clean clone of 79b306b beside a sign-off run (1,058 s from c25f969 beside an ECO; 838 s from 81711ce with only the mutant proofs beside it) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
@@ -214,7 +218,8 @@ buffers for early port registers, hold, an incremental route), fill and GDS; the
 read-back checks (models built without the port drives and loads) and the
 test-program files (`make handoff`, `views/`, `test/`); the project's own
 checks, each seen to fail on its bad input (`make netlist-selftest`,
-`layout-selftest`, `handoff-selftest`, `formal-selftest`); one `make
+`layout-selftest`, `handoff-selftest`, `formal-selftest`); the top bench
+against the faults injected by `make bench-injected`; one `make
 signoff` from a clean checkout that rebuilds all of it (`release-1`,
 `release-2`, and `rebuild-1` for main with the patch stage), and releases
 1.0 and 1.1; the register skew, by the ECO's delay buffers on the early
@@ -324,7 +329,10 @@ Open and not a sign-off item:
 - the landing checks take 838 s alone (81711ce), within the aim of about
   20 minutes, and took 1,058 s (c25f969) and 1,451 s (e2a48fe) beside an
   ECO: the flow through placement takes 690 to 1,200 s of it at 4
-  threads, as the machine is loaded.
+  threads, as the machine is loaded. From a clean clone of 607521e, on
+  another machine, they took 2,005 s, over that aim: the flow through
+  placement took 1,569 s (synthesis 7 min 44 s, global placement 10 min
+  57 s) and `make function` 786 s.
 
 ## Layout of the repository
 
@@ -369,6 +377,7 @@ beside it (run `rebuild-1`).
 | `make netlist-scan`, `netlist-xprop`, `netlist-bist` | scan shift (from the chain-order file), four-state reset and BIST (from the TAP map) simulations of the final netlist |
 | `make chain-balance`, `slvt-share`, `utilization`, `clock-tree` | own layout targets on the final database |
 | `make netlist-selftest`, `layout-selftest` | each own check on its bad input |
+| `make bench-injected` | the top bench on the RTL and on copies with one listed fault each (`tests/cases/bench_injected`): each fault's run must pass on the RTL and fail on its copy (about 8 min, two Verilator builds) |
 | `make formal-mutants`, `formal-selftest` | equivalence proofs of mutants 95, 101 and 11 (11 with free clocks), and of mutant 96 at the averager's pins with the core reset held; the same proof must find mutant 16 (on `clk`), mutant 96 with the core reset free, and a TAP change with free clocks |
 | `make formal-accumulator`, `formal-accumulator-selftest` | equivalence proof of the accumulator against release 1.1's source (from git, commit 2610a03), at two lanes and one; the self-test proves a copy with a wrong add and must find the difference |
 | `make clock-plan [LAYOUT_ODB=... GROUPS_SPEF=...]` | the clk tree's sinks by group and gate, its gates, its levels with masters, wire by layer and non-default rules, and the insertion at both corners (a report) |
