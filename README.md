@@ -126,7 +126,7 @@ run.
 | instances | about 50,000 (sign-off ceiling 150,000 synthesized) | 106,018 synthesized, 116,732 placed and routed | `release-2` |
 | starting utilization | 53% | 52.79% (53.17% with taps), 55.70% routed (56.09% with taps) | `make utilization` in `release-2` |
 | die outline | 1.4:1, at most 58,486 um2 | 286.146 x 204.39 um, 58,485 um2 | `release-2` |
-| landing checks | about 20 minutes | 2,005 s, 7 of 7 steps pass, from a clean clone of 607521e on another machine, `make bench-injected` beside it for its first 7 minutes; synthesis took 7 min 44 s and global placement 10 min 57 s of the 1,569 s that the flow through placement took (`make function` 786 s); 1,152 s from a clean clone of 6c450ee beside the detailed route of `rebuild-1`; 1,309 s from a clean clone of aeae2df (main, with the new RTL); 1,254 s from a clean clone of 79b306b beside a sign-off run (1,058 s from c25f969 beside an ECO; 838 s from 81711ce with only the mutant proofs beside it) | `.ci/run` |
+| landing checks | about 20 minutes | 1,877 s, 7 of 7 steps pass, from a clean clone of ac1e887 with nothing beside it, on another machine than the earlier figures (flow through placement 1,516 s, `make function` 763 s); 2,005 s from a clean clone of 607521e on the same machine, `make bench-injected` beside it for its first 7 minutes; synthesis took 7 min 44 s and global placement 10 min 57 s of the 1,569 s that the flow through placement took (`make function` 786 s); 1,152 s from a clean clone of 6c450ee beside the detailed route of `rebuild-1`; 1,309 s from a clean clone of aeae2df (main, with the new RTL); 1,254 s from a clean clone of 79b306b beside a sign-off run (1,058 s from c25f969 beside an ECO; 838 s from 81711ce with only the mutant proofs beside it) | `.ci/run` |
 
 `LANES` stays at 2. At `LANES = 1` synthesis gives 88,356 cells, nearer the
 estimate of 50,000, but the symbol then takes 32,892 cycles against the
@@ -329,10 +329,11 @@ Open and not a sign-off item:
 - the landing checks take 838 s alone (81711ce), within the aim of about
   20 minutes, and took 1,058 s (c25f969) and 1,451 s (e2a48fe) beside an
   ECO: the flow through placement takes 690 to 1,200 s of it at 4
-  threads, as the machine is loaded. From a clean clone of 607521e, on
-  another machine, they took 2,005 s, over that aim: the flow through
-  placement took 1,569 s (synthesis 7 min 44 s, global placement 10 min
-  57 s) and `make function` 786 s.
+  threads, as the machine is loaded. From a clean clone of ac1e887, on
+  another machine and with nothing beside them, they took 1,877 s, over
+  that aim: the flow through placement took 1,516 s and `make function`
+  763 s (607521e: 2,005 s, with synthesis 7 min 44 s and global
+  placement 10 min 57 s).
 
 ## Layout of the repository
 
